@@ -1,0 +1,100 @@
+{
+ "top": "cxe_slice",
+ "files": [
+  "rtl/common/cxe_pkg.sv",
+  "rtl/common/cxe_clock_buffer.sv",
+  "rtl/common/cxe_clock_gate.sv",
+  "rtl/common/cxe_clock_mux.sv",
+  "rtl/common/cxe_reset_sync.sv",
+  "rtl/common/cxe_sram_256x128.sv",
+  "rtl/common/cxe_sram_256x34.sv",
+  "rtl/common/cxe_sram_64x256.sv",
+  "rtl/common/cxe_sync.sv",
+  "rtl/slice/cxe_bf16_round.sv",
+  "rtl/slice/cxe_drain_scan.sv",
+  "rtl/slice/cxe_fp32_add.sv",
+  "rtl/slice/cxe_merge_adder.sv",
+  "rtl/slice/cxe_merge_pipeline.sv",
+  "rtl/slice/cxe_merge_table.sv",
+  "rtl/slice/cxe_pack_flit_buffer.sv",
+  "rtl/slice/cxe_packer.sv",
+  "rtl/slice/cxe_record_queue.sv",
+  "rtl/slice/cxe_row_buffer.sv",
+  "rtl/slice/cxe_slice.sv",
+  "rtl/slice/cxe_unpack_queue.sv",
+  "rtl/slice/cxe_unpacker.sv",
+  "rtl/slice/cxe_victim_buffer.sv"
+ ],
+ "inc": [
+  "rtl/common"
+ ],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "lingcod_cxe_tb",
+  "files": [
+   "rtl/top/cxe_branch.sv",
+   "rtl/top/cxe_clocks.sv",
+   "rtl/top/cxe_config_decoder.sv",
+   "rtl/top/cxe_host_hub.sv",
+   "rtl/top/cxe_host_out.sv",
+   "rtl/top/cxe_lane_fifo.sv",
+   "rtl/top/cxe_merge_tap.sv",
+   "rtl/top/cxe_net_in_steer.sv",
+   "rtl/top/cxe_net_out_merge.sv",
+   "rtl/top/cxe_output_stage.sv",
+   "rtl/top/cxe_staging_queue.sv",
+   "rtl/top/lingcod_cxe.sv",
+   "tb/cxe_handshake_monitor.sv",
+   "tb/lingcod_cxe_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload",
+   "+test=slice_rate",
+   "+test=same_key",
+   "+test=recv_aggregate",
+   "+test=vectors",
+   "+test=resets",
+   "+test=reset_min",
+   "+test=config_flush",
+   "+test=short_runs",
+   "+test=bypass"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/cxe_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x34",
+  "fakeram7_64x256"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/cxe_slice/config.mk",
+  "sdc": [
+   "flow/constraints/cxe_slice.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,59 @@
+// Four-entry buffer in front of the packer, with entries reserved at issue.
+module cxe_victim_buffer
+  import cxe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reserve,
+  input  logic         unreserve,
+  input  logic         push,
+  input  logic [170:0] push_item,
+  output logic         can_reserve,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [170:0] out_item,
+  output logic         empty
+);
+
+  localparam int DEPTH = VICTIM_BUFFER_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [170:0]            entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   occupancy;
+  logic [POINTER_BITS:0]   unreserved;     // neither holding an item nor promised to one
+  logic                    pop;
+
+  assign pop = out_valid & out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      occupancy <= '0;
+      unreserved <= (POINTER_BITS+1)'(DEPTH);
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      occupancy <= occupancy + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      unreserved <= unreserved - (POINTER_BITS+1)'(reserve) + (POINTER_BITS+1)'(unreserve) + (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_item;
+    end
+  end
+
+  assign can_reserve = unreserved != '0;
+  assign empty = occupancy == '0;
+  assign out_valid = ~empty;
+  assign out_item = entries[read_pointer];
+
+endmodule

@@ -1,0 +1,249 @@
+// Configuration decoder holding the engine settings and answering every command with a status beat.
+module cxe_config_decoder #(
+  parameter int IDLE_SETTLE = 16,  // cycles the hub must stay idle before earlier records count as merged
+  localparam int SLICES = cxe_pkg::NUM_SLICES,
+  localparam int CONTEXTS = cxe_pkg::CONTEXTS
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // COMMANDS FROM THE HOST HUB
+  input  logic command_valid,
+  input  logic [95:0] command_data,
+  output logic command_ready,
+  input  logic hub_idle,
+  input  logic [SLICES-1:0] queue_idle,
+  input  logic run_end_written,
+  input  logic [31:0] dropped_records,
+
+  // SLICE STATE
+  input  logic [SLICES-1:0] send_idle,
+  input  logic [SLICES-1:0][CONTEXTS-1:0] send_context_busy,
+  input  logic [SLICES-1:0][CONTEXTS-1:0] recv_context_busy,
+  input  logic [2:0] flush_done_count,
+
+  // SETTINGS
+  output logic [cxe_pkg::RANK_BITS-1:0] local_rank,
+  output logic [cxe_pkg::KEY_BITS-1:0] hash_seed,
+  output logic [CONTEXTS-1:0] context_enable,
+  output logic [CONTEXTS-1:0][cxe_pkg::TABLE_ID_BITS-1:0] context_table,
+  output logic flush_valid,
+  output logic [cxe_pkg::CONTEXT_BITS-1:0] flush_context,
+
+  // STATUS BEAT
+  output logic status_valid,
+  output logic [175:0] status_data,
+  input  logic status_taken
+);
+
+  import cxe_pkg::*;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_DRAIN,
+    WAIT_FLUSH,
+    REPORT
+  } state_t;
+
+  state_t state;
+  logic [3:0] opcode;
+  logic [7:0] tag;
+  logic [CONTEXT_BITS-1:0] command_context;
+  logic command_enable;
+  logic [TABLE_ID_BITS-1:0] command_table;
+  logic [RANK_BITS-1:0] command_rank;
+  logic [KEY_BITS-1:0] command_seed;
+  logic [1:0] result;
+
+  // SLICE STATE REGISTERS
+  logic [SLICES-1:0] slice_idle;
+  logic [SLICES-1:0] queue_quiet;
+  logic [CONTEXTS-1:0] send_busy;
+  logic [CONTEXTS-1:0] recv_busy;
+  logic [CONTEXTS-1:0] send_busy_any;
+  logic [CONTEXTS-1:0] recv_busy_any;
+
+  always_comb begin
+    send_busy_any = '0;
+    recv_busy_any = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      send_busy_any = send_busy_any | send_context_busy[k];
+      recv_busy_any = recv_busy_any | recv_context_busy[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_idle <= '0;
+      queue_quiet <= '0;
+      send_busy <= '0;
+      recv_busy <= '0;
+    end else begin
+      slice_idle <= send_idle;
+      queue_quiet <= queue_idle;
+      send_busy <= send_busy_any;
+      recv_busy <= recv_busy_any;
+    end
+  end
+
+  // MERGE SETTLE
+  // A record's credit comes back when it leaves the slice's record queue, up to about ten cycles before its W
+  // stage and before send_context_busy shows it, so each queue must stay idle this long before its records
+  // count as merged.
+  localparam int SETTLE_BITS = $clog2(IDLE_SETTLE + 1);
+  logic [SLICES-1:0][SETTLE_BITS-1:0] settle_count;
+  logic [SLICES-1:0] settled;
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_settle
+    always_ff @(posedge clk) begin
+      if (!rst_n || !queue_quiet[k]) begin
+        settle_count[k] <= '0;
+      end else if (!settled[k]) begin
+        settle_count[k] <= settle_count[k] + 1'b1;
+      end
+    end
+
+    assign settled[k] = (settle_count[k] == SETTLE_BITS'(IDLE_SETTLE));
+  end
+
+  // SEND DRAINS
+  // send_idle also covers the packer, which keeps a part-filled flit for the whole of a run, so it is only waited
+  // for after a run end. A slice's drain counts as finished once its queue has settled with send_idle seen.
+  logic [SLICES-1:0] drain_pending;
+  logic merged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pending <= '0;
+    end else if (run_end_written) begin
+      drain_pending <= '1;
+    end else begin
+      drain_pending <= drain_pending & ~(settled & slice_idle);
+    end
+  end
+
+  assign merged = hub_idle && (settled == '1) && (drain_pending == '0);
+
+  // FLUSH DONE COUNT
+  logic [3:0] flush_done_total;
+  logic [3:0] flush_done_next;
+
+  assign flush_done_next = flush_done_total + 4'(flush_done_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != WAIT_FLUSH) begin
+      flush_done_total <= '0;
+    end else begin
+      flush_done_total <= flush_done_next;
+    end
+  end
+
+  // COMMAND SEQUENCE
+  logic map_changes;
+
+  assign command_ready = (state == IDLE);
+  assign map_changes = (command_enable != context_enable[command_context]) || (command_table != context_table[command_context]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      result <= RESULT_OK;
+      flush_valid <= 1'b0;
+      local_rank <= '0;
+      hash_seed <= '0;
+      context_enable <= '0;
+      context_table <= '0;
+    end else begin
+      flush_valid <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (command_valid) begin
+            result <= RESULT_OK;
+            case (command_data[3:0])
+              OP_SET_RANK, OP_SET_MAP, OP_SET_SEED: begin
+                state <= WAIT_DRAIN;
+              end
+              OP_FLUSH: begin
+                flush_valid <= 1'b1;
+                state <= WAIT_FLUSH;
+              end
+              OP_READ_STATUS: begin
+                state <= REPORT;
+              end
+              default: begin
+                result <= RESULT_BAD_OPCODE;
+                state <= REPORT;
+              end
+            endcase
+          end
+        end
+        WAIT_DRAIN: begin
+          if (merged) begin
+            state <= REPORT;
+            case (opcode)
+              OP_SET_RANK: begin
+                local_rank <= command_rank;
+              end
+              OP_SET_MAP: begin
+                if (map_changes && (send_busy[command_context] || recv_busy[command_context])) begin
+                  result <= RESULT_REFUSED;
+                end else begin
+                  context_enable[command_context] <= command_enable;
+                  context_table[command_context] <= command_table;
+                end
+              end
+              default: begin
+                if ((send_busy | recv_busy) != '0) begin
+                  result <= RESULT_REFUSED;
+                end else begin
+                  hash_seed <= command_seed;
+                end
+              end
+            endcase
+          end
+        end
+        WAIT_FLUSH: begin
+          if (flush_done_next >= 4'(SLICES)) begin
+            state <= REPORT;
+          end
+        end
+        default: begin
+          if (status_taken) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && command_valid) begin
+      opcode <= command_data[3:0];
+      tag <= command_data[15:8];
+      command_context <= command_data[17:16];
+      command_enable <= command_data[24];
+      command_table <= command_data[39:32];
+      command_rank <= command_data[47:40];
+      command_seed <= command_data[95:64];
+      flush_context <= command_data[17:16];
+    end
+  end
+
+  // STATUS BEAT
+  assign status_valid = (state == REPORT);
+
+  always_comb begin
+    status_data = '0;
+    status_data[3:0] = opcode;
+    status_data[15:8] = tag;
+    status_data[17:16] = result;
+    status_data[47:40] = local_rank;
+    status_data[95:64] = hash_seed;
+    status_data[99:96] = context_enable;
+    status_data[135:104] = context_table;
+    status_data[167:136] = dropped_records;
+    status_data[171:168] = recv_busy;
+    status_data[175:172] = send_busy;
+  end
+
+endmodule

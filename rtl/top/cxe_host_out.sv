@@ -1,0 +1,148 @@
+// Host-out packer that fills beats of three row slots and inserts status beats.
+module cxe_host_out #(
+  parameter int SINK_DEPTH = 2,
+  localparam int LANES = 5,
+  localparam int ITEM_BITS = cxe_pkg::ROW_LANE_BITS - 1,
+  localparam int DATA_BITS = cxe_pkg::HOST_DATA_BITS,
+  localparam int ROW_BITS = cxe_pkg::ROW_BITS
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic [LANES-1:0] lane_valid,
+  input  logic [LANES-1:0][ITEM_BITS-1:0] lane_data,
+  output logic [LANES-1:0] lane_credit,
+
+  input  logic status_valid,
+  input  logic [175:0] status_data,
+  output logic status_taken,
+  output logic status_sent,
+  output logic [2:0] flush_done_count,
+
+  output logic host_out_tvalid,
+  input  logic host_out_tready,
+  output logic [DATA_BITS-1:0] host_out_tdata,
+  output logic host_out_tuser
+);
+
+  import cxe_pkg::*;
+
+  // LANE SINKS
+  localparam int COUNT_BITS = $clog2(SINK_DEPTH + 1);
+  logic [LANES-1:0][ITEM_BITS-1:0] head;
+  logic [LANES-1:0][COUNT_BITS-1:0] count;
+  logic [LANES-1:0] has_row;
+  logic [LANES-1:0] has_marker;
+  logic [LANES-1:0] pop;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_sink
+    cxe_lane_fifo #(
+      .WIDTH(ITEM_BITS),
+      .DEPTH(SINK_DEPTH)
+    ) u_sink (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push(lane_valid[lane]),
+      .push_data(lane_data[lane]),
+      .pop_count({1'b0, pop[lane]}),
+      .head(head[lane]),
+      .second(),
+      .count(count[lane])
+    );
+
+    assign has_marker[lane] = (count[lane] != '0) && (head[lane][ROW_BITS +: 2] == ROW_FLUSH_DONE);
+    assign has_row[lane] = (count[lane] != '0) && !has_marker[lane];
+  end
+
+  assign lane_credit = pop;
+
+  // FLUSH-DONE MARKERS
+  // Markers leave their sink as soon as they reach the head and are only counted.
+  always_comb begin
+    flush_done_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      flush_done_count = flush_done_count + 3'(has_marker[lane]);
+    end
+  end
+
+  // SLOT SELECTION
+  // A rotating schedule lists the sinks that carry two slices twice, so every slice gets an equal share of the
+  // slots. A beat takes at most one row from a sink, so each slice keeps its order.
+  localparam int TURNS = 8;
+  localparam logic [TURNS-1:0][2:0] SCHEDULE = {3'd3, 3'd4, 3'd2, 3'd0, 3'd1, 3'd4, 3'd2, 3'd0};
+  logic stage_ready;
+  logic [2:0] first_turn;
+  logic [2:0] next_first_turn;
+  logic [LANES-1:0] take_row;
+  logic [1:0] slots_used;
+  logic [DATA_BITS-1:0] row_beat;
+  logic pack_rows;
+
+  assign pack_rows = stage_ready && !status_valid;
+
+  always_comb begin
+    take_row = '0;
+    slots_used = '0;
+    row_beat = '0;
+    next_first_turn = first_turn;
+    for (int step = 0; step < TURNS; step++) begin
+      logic [2:0] turn;
+      logic [2:0] lane;
+      turn = first_turn + 3'(step);
+      lane = SCHEDULE[turn];
+      if (pack_rows && has_row[lane] && !take_row[lane] && slots_used != 2'(ROWS_PER_BEAT)) begin
+        take_row[lane] = 1'b1;
+        row_beat[ROW_BITS*slots_used +: ROW_BITS] = head[lane][ROW_BITS-1:0];
+        row_beat[ROWS_PER_BEAT*ROW_BITS + 8*slots_used +: 8] = {head[lane][ITEM_BITS-1:ROW_BITS], 1'b1};
+        slots_used = slots_used + 1'b1;
+        next_first_turn = turn + 1'b1;
+      end
+    end
+  end
+
+  assign pop = take_row | has_marker;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_turn <= '0;
+    end else begin
+      first_turn <= next_first_turn;
+    end
+  end
+
+  // STATUS BEATS
+  logic beat_valid;
+  logic [DATA_BITS:0] beat;
+
+  assign status_taken = status_valid && stage_ready;
+  assign beat_valid = status_taken || (take_row != '0);
+  assign beat = status_valid ? {1'b1, DATA_BITS'(status_data)} : {1'b0, row_beat};
+
+  // HOST-OUT REGISTER
+  logic port_sent;
+
+  cxe_output_stage #(
+    .WIDTH(DATA_BITS + 1)
+  ) u_output (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(beat_valid),
+    .in_data(beat),
+    .in_ready(stage_ready),
+    .port_valid(host_out_tvalid),
+    .port_data({host_out_tuser, host_out_tdata}),
+    .port_ready(host_out_tready),
+    .port_sent(port_sent)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_sent <= 1'b0;
+    end else begin
+      status_sent <= port_sent && host_out_tuser;
+    end
+  end
+
+endmodule

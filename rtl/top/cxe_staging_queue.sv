@@ -1,0 +1,117 @@
+// Per-slice staging queue that feeds one slice's record port under credit control.
+module cxe_staging_queue #(
+  parameter int PORT_STAGES = 0,  // record port registers between the hub and the slice
+  localparam int DEPTH = cxe_pkg::STAGING_QUEUE_DEPTH,
+  localparam int SLOTS = cxe_pkg::HOST_RECORDS_PER_BEAT,
+  localparam int ITEM_BITS = cxe_pkg::RECORD_PORT_BITS,
+  localparam int POINTER_BITS = $clog2(DEPTH),
+  localparam int CREDIT_BITS = $clog2(cxe_pkg::SLICE_RECORD_CREDITS + 1)
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic [SLOTS-1:0] write_mask,
+  input  logic [SLOTS-1:0][ITEM_BITS-1:0] write_data,
+  output logic [POINTER_BITS:0] free_slots,
+  output logic idle,
+  output logic ready_to_send,
+  output logic sending,
+
+  output logic record_valid,
+  output logic [ITEM_BITS-1:0] record_data,
+  input  logic record_credit
+);
+
+  logic [DEPTH-1:0][ITEM_BITS-1:0] entries;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0] count;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [SLOTS-1:0][POINTER_BITS-1:0] slot_position;
+  logic [POINTER_BITS:0] write_count;
+
+  // SLOT POSITIONS
+  always_comb begin
+    write_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_position[slot] = write_pointer + write_count[POINTER_BITS-1:0];
+      write_count = write_count + (POINTER_BITS + 1)'(write_mask[slot]);
+    end
+  end
+
+  // STORAGE
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic [SLOTS-1:0] select;
+    logic [ITEM_BITS-1:0] entry_data;
+    logic entry_clk;
+    logic [ITEM_BITS-1:0] value;
+
+    always_comb begin
+      entry_data = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        select[slot] = write_mask[slot] && (slot_position[slot] == POINTER_BITS'(entry));
+        entry_data = entry_data | ({ITEM_BITS{select[slot]}} & write_data[slot]);
+      end
+    end
+
+    cxe_clock_gate u_gate (
+      .clk(clk),
+      .enable(select != '0),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= entry_data;
+    end
+
+    assign entries[entry] = value;
+  end
+
+  // POINTERS AND CREDITS
+  assign sending = (count != '0) && (credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+      credits <= CREDIT_BITS'(cxe_pkg::SLICE_RECORD_CREDITS);
+    end else begin
+      read_pointer <= read_pointer + POINTER_BITS'(sending);
+      write_pointer <= write_pointer + write_count[POINTER_BITS-1:0];
+      count <= count + write_count - (POINTER_BITS + 1)'(sending);
+      credits <= credits - CREDIT_BITS'(sending) + CREDIT_BITS'(record_credit);
+    end
+  end
+
+  assign free_slots = (POINTER_BITS + 1)'(DEPTH) - count;
+  assign idle = (count == '0) && (credits == CREDIT_BITS'(cxe_pkg::SLICE_RECORD_CREDITS));
+  assign ready_to_send = (count == '0) && (credits != '0);
+
+  // RECORD PORT
+  logic [PORT_STAGES:0] stage_valid;
+  logic [PORT_STAGES:0][ITEM_BITS-1:0] stage_data;
+
+  assign stage_valid[0] = sending;
+  assign stage_data[0] = entries[read_pointer];
+
+  for (genvar stage = 0; stage < PORT_STAGES; stage++) begin : g_port_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid[stage+1] <= 1'b0;
+      end else begin
+        stage_valid[stage+1] <= stage_valid[stage];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_data[stage+1] <= stage_data[stage];
+    end
+  end
+
+  assign record_valid = stage_valid[PORT_STAGES];
+  assign record_data = stage_data[PORT_STAGES];
+
+endmodule

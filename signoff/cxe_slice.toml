@@ -1,0 +1,39 @@
+include = "signoff/cxe_slice.limits.toml"
+design = "designs/cxe_slice.json"
+
+[files]
+synth = "build/cxe_slice/results/asap7/cxe_slice/base/1_2_yosys.v"
+odb = "build/cxe_slice/results/asap7/cxe_slice/base/6_final.odb"
+gds = "build/cxe_slice/results/asap7/cxe_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/cxe_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/cxe_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["views/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.v"]
+
+[[macro]]
+name = "cxe_pll"
+lef = "views/cxe_pll.lef"
+lib = { slow = "views/cxe_pll_ss.lib", typical = "views/cxe_pll_tt.lib", fast = "views/cxe_pll_ff.lib" }
+model = ["views/cxe_pll.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"

@@ -1,0 +1,50 @@
+include = "signoff/lingcod_cxe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/lingcod_cxe/results/asap7/lingcod_cxe/base/1_2_yosys.v"
+odb = "build/lingcod_cxe/results/asap7/lingcod_cxe/base/6_final.odb"
+gds = "build/lingcod_cxe/results/asap7/lingcod_cxe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lingcod_cxe.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["flow/constraints/lingcod_cxe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lingcod_cxe.sdc"]
+
+[[macro]]
+name = "cxe_slice"
+lef = "build/cxe_slice/abstract/cxe_slice.lef"
+gds = "build/cxe_slice/results/asap7/cxe_slice/base/6_final.gds"
+lib = { slow = "build/cxe_slice/abstract/cxe_slice_slow.lib", fast = "build/cxe_slice/abstract/cxe_slice_fast.lib", typical = "build/cxe_slice/abstract/cxe_slice_typical.lib" }
+
+[[macro]]
+name = "cxe_pll"
+lef = "views/cxe_pll.lef"
+lib = { slow = "views/cxe_pll_ss.lib", typical = "views/cxe_pll_tt.lib", fast = "views/cxe_pll_ff.lib" }
+model = ["views/cxe_pll.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["views/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL passes the slice chains through and ties the top's own scan_out bits low"
