@@ -101,7 +101,7 @@ Resets
 
 Both are active low and asynchronous at the pins. At power-up both are held low, and ``ref_rst_n`` is released first. The engine clock outputs start once the PLL has locked and 31 further reference cycles have passed, and the engine leaves reset two engine edges after both resets are high and its clock runs. ``eng_rst_n`` may be released before or after that.
 
-``ref_rst_n`` clears the engine at once, so the handshake outputs fall without waiting for an edge and the engine clock outputs can end on a short pulse. The chip must therefore assert it together with the neighbours' resets. ``eng_rst_n`` acts on engine edges only and may be used while the neighbours run. No port accepts a transfer while the logic behind it is in reset.
+``ref_rst_n`` clears the engine at once, so the handshake outputs fall without waiting for an edge. The engine clock gate closes in the next low phase of the engine clock, before the PLL is stopped two reference edges later, so the engine clock outputs end on a whole pulse and then stop. The chip must assert ``ref_rst_n`` together with the neighbours' resets. ``eng_rst_n`` acts on engine edges only and may be used while the neighbours run. No port accepts a transfer while the logic behind it is in reset.
 
 ``pll_bypass`` and ``test_mode`` are static and change only while ``ref_rst_n`` is low.
 

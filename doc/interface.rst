@@ -124,7 +124,7 @@ All ports except the clock inputs and outputs belong to the engine clock ``clk_e
      - 512
      - one flit
 
-A transfer happens on a rising edge of the engine clock where valid and ready are both 1. Valid never waits for ready, and data is held while valid is 1 and ready is 0. ``host_in_tready``, ``net_in_ready``, ``host_out_tvalid`` and ``net_out_valid`` are 0 whenever the engine is in reset.
+A transfer happens on a rising edge of the engine clock where valid and ready are both 1. Valid never waits for ready, and data is held while valid is 1 and ready is 0. ``host_in_tready``, ``net_in_ready``, ``host_out_tvalid`` and ``net_out_valid`` are 0 whenever the engine is in reset. ``eng_rst_n`` is synchronized to the engine clock on assertion, so the engine enters reset on the second engine edge after it falls; a transfer on either of those two edges is taken and then lost with the rest of the engine's state. ``ref_rst_n`` and loss of lock put the engine into reset at once.
 
 Host-in records
 ---------------
@@ -149,7 +149,7 @@ A record beat (``host_in_tuser`` = 0) holds four 128-bit record slots, slot ``s`
    * - ``[127:113]``
      - reserved, 0
 
-A run is the sequence of records up to and including the beat with ``host_in_tlast`` = 1. Its destination is the destination rank of its first present record; the destination fields of its other records are ignored. A run with no present record sends nothing. A record whose table ID matches no enabled context is dropped and counted (``dropped_records`` in the status).
+A run is the sequence of records up to and including the beat with ``host_in_tlast`` = 1. Its destination is the destination rank of its first present record, even if that record is dropped; the destination fields of its other records are ignored. A run with no present record sends nothing. A configuration beat inside a run does not end the run. A record whose table ID matches no enabled context is dropped and counted (``dropped_records`` in the status). If two enabled contexts hold the same table ID, the lower context number is used.
 
 Each record is placed by a hash of its key and context. With ``x = key ^ seed ^ CONTEXT_SALT[context]``, output bit ``i`` is the parity of ``x & HASH_MASK[i]`` for ``i`` = 0 to 10. Bits ``[2:0]`` give the slice and bits ``[10:3]`` the table index. The constants are in ``cxe_pkg``.
 
@@ -208,6 +208,8 @@ A configuration beat (``host_in_tuser`` = 1, ``host_in_tlast`` = 1) holds one co
 ``SET_RANK``, ``SET_MAP`` and ``SET_SEED`` wait until every earlier record has been merged and every send drain has finished. ``SET_MAP`` is then refused (``REFUSED``, nothing changes) if it changes the table ID or enable of a context and any send or receive table holds an entry of that context. ``SET_SEED`` is refused if any table holds any entry. ``SET_RANK`` is never refused. A ``SET_MAP`` that leaves the context as it was is accepted. The host must flush a context on every rank, after it has received the run-end reports of every run sent to it, before it remaps that context.
 
 ``FLUSH`` is sent to every slice at once. Its status beat is sent after the last flush row of every slice has been sent on host-out. A record that reaches a receive table while the flush is running is merged either before or after the drain step of its index, in the order of the two at stage Q; it is counted exactly once in either case.
+
+A status beat shows the state after its command. Records that the packer drops are not counted in ``dropped_records``, and reading the status does not clear it.
 
 After reset the local rank is 0, the seed is 0, and every context is disabled.
 
@@ -283,7 +285,7 @@ A row beat (``host_out_tuser`` = 0) holds three 160-bit slots at ``[159:0]``, ``
    * - ``[7:5]``
      - slice
 
-A run-end report is sent once a receive slice has merged every record of a run from one source rank. Each rank's slices end every run with a last-of-run flit, so a run from one source gives eight reports, one from each slice. Rows of one slice leave in the order in which that slice produced them; rows of different slices may interleave in any order.
+A run-end report is sent once a receive slice has merged every record of a run from one source rank, or has ordered each of them ahead of any later flush step. Its tag has context 0, and slot bits ``[159:11]`` are 0. Each rank's slices end every run with a last-of-run flit, so a run from one source gives eight reports, one from each slice. Rows of one slice leave in the order in which that slice produced them; rows of different slices may interleave in any order.
 
 Network flits
 -------------
@@ -308,7 +310,7 @@ A flit is 512 bits: a 32-bit header and a body of packed records.
    * - ``[31:24]``
      - reserved, 0
 
-Records follow from bit 32 without gaps. Each record is an 8-bit descriptor, a key field, and the present lanes' BF16 values in lane order, 16 bits each. Bits after the last record are 0.
+Records follow from bit 32 without gaps. Each record is an 8-bit descriptor, a key field, and the present lanes' BF16 values in lane order, 16 bits each. Inside a record the descriptor takes the lowest bits, then the key field, least significant bit first, then the present lanes in rising lane order. Bits after the last record are 0.
 
 .. list-table::
    :header-rows: 1
@@ -324,16 +326,16 @@ Records follow from bit 32 without gaps. Each record is an 8-bit descriptor, a k
 
 The key field holds ``(key - previous key) mod 2^32`` in the fewest whole bytes that hold it, where the previous key is that of the record before it in the same flit, and 0 for the first record. The first key of every flit is therefore absolute. A record that does not fit in what is left of the body closes the flit and starts the next one. A record is 32 to 104 bits, so a flit holds 4 to 15 records.
 
-Every run sent by a slice ends with exactly one flit whose last-of-run bit is 1. If the slice has no record left for it, that flit is empty (count 0). A slice's flits keep their order on ``net_out``; flits of different slices interleave a whole flit at a time, in any order. ``net_in`` takes flits for this rank only and steers each by its slice field.
+Every run sent by a slice ends with exactly one flit whose last-of-run bit is 1. The last-of-run bit goes on the open flit even when that flit is exactly full. If the slice has no record left for the run, that flit is empty (count 0). The receiving slice computes each record's index from its own hash seed. A slice's flits keep their order on ``net_out``; flits of different slices interleave a whole flit at a time, in any order. ``net_in`` takes flits for this rank only and steers each by its slice field.
 
 Arithmetic
 ----------
 
 Sums are FP32 with round to nearest, ties to even, with subnormal inputs read as zero of the same sign and subnormal results written as zero of the same sign. A NaN operand, or infinities of opposite sign, give ``0x7FC00000``. A BF16 value is widened by appending 16 zero bits.
 
-- A new send-table entry takes the widened values of its record. A hit adds each widened value to its lane's sum.
-- A new receive-table entry takes the widened values of the lanes present in its record and +0 in the others. A hit adds the widened values of the present lanes and leaves the other sums as they are.
-- The packer rounds each FP32 sum to BF16 with round to nearest, ties to even (NaN gives ``0x7FC0``). A lane whose rounded value is +0 or -0 is masked out. A record with no lane left is dropped.
+- A new send-table entry takes the widened values of its record exactly, without an add, so a subnormal or NaN value is kept as it is. A hit adds each widened value to its lane's sum.
+- A new receive-table entry takes the widened values of the lanes present in its record exactly, and +0 in the others. A hit adds the widened values of the present lanes and leaves the other sums exactly as they are.
+- The packer rounds each FP32 sum to BF16 with round to nearest, ties to even and no flush of subnormals (NaN gives ``0x7FC0``). A lane whose rounded value is +0 or -0 is masked out. A record with no lane left is dropped.
 
 Records that meet in a table
 ----------------------------

@@ -42,8 +42,8 @@ package cxe_pkg;
   parameter int SLICE_FLIT_IN_CREDITS = 2 * SLICE_FLIT_SLOTS;
   parameter int RECEIVE_QUEUE_DEPTH = 8;
   parameter int VICTIM_BUFFER_DEPTH = 4;
-  parameter int TAP_FLIT_CREDITS = 4;
-  parameter int TAP_ROW_CREDITS = 4;
+  parameter int TAP_FLIT_CREDITS = 2;
+  parameter int TAP_ROW_CREDITS = 3;
   parameter int STAGING_QUEUE_DEPTH = 4;
 
   // HOST-IN RECORD SLOT

@@ -3,6 +3,7 @@ module cxe_branch #(
   parameter int SLICES = 3,
   parameter bit FLIT_OUT_WESTWARD = 1'b0,  // flit-out flows toward the branch's first slice
   parameter int FLIT_IN_STAGES = 0,        // flit-in lane registers between the steering and the taps
+  parameter int UP_DEPTH = 1,              // upstream register per tap, credit-linked
   parameter int FLIT_SINK_DEPTH = 3,
   parameter int ROW_SINK_DEPTH = 2,
   localparam int ROW_LANES = SLICES - 1,
@@ -57,8 +58,8 @@ module cxe_branch #(
       .UP_WEIGHT(position),
       .PAIRED(1'b1),
       .LOCAL_DEPTH(cxe_pkg::TAP_FLIT_CREDITS),
-      .UP_DEPTH(2),
-      .DOWN_CREDITS((position == SLICES - 1) ? FLIT_SINK_DEPTH : 2)
+      .UP_DEPTH(UP_DEPTH),
+      .DOWN_CREDITS((position == SLICES - 1) ? FLIT_SINK_DEPTH : UP_DEPTH)
     ) u_tap (
       .clk(clk),
       .rst_n(rst_n),
@@ -127,8 +128,8 @@ module cxe_branch #(
     .UP_WEIGHT(0),
     .PAIRED(1'b0),
     .LOCAL_DEPTH(cxe_pkg::TAP_ROW_CREDITS),
-    .UP_DEPTH(2),
-    .DOWN_CREDITS(2)
+    .UP_DEPTH(UP_DEPTH),
+    .DOWN_CREDITS(UP_DEPTH)
   ) u_row_far_tap (
     .clk(clk),
     .rst_n(rst_n),
@@ -149,7 +150,7 @@ module cxe_branch #(
     .UP_WEIGHT(1),
     .PAIRED(1'b0),
     .LOCAL_DEPTH(cxe_pkg::TAP_ROW_CREDITS),
-    .UP_DEPTH(2),
+    .UP_DEPTH(UP_DEPTH),
     .DOWN_CREDITS(ROW_SINK_DEPTH)
   ) u_row_near_tap (
     .clk(clk),
@@ -172,7 +173,7 @@ module cxe_branch #(
       .UP_WEIGHT(0),
       .PAIRED(1'b0),
       .LOCAL_DEPTH(cxe_pkg::TAP_ROW_CREDITS),
-      .UP_DEPTH(2),
+      .UP_DEPTH(UP_DEPTH),
       .DOWN_CREDITS(ROW_SINK_DEPTH)
     ) u_row_middle_tap (
       .clk(clk),
