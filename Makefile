@@ -1,0 +1,160 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TMPDIR = /tmp
+
+SLICE_SDC ?= $(CURDIR)/flow/constraints/cxe_slice.sdc
+TOP_SDC ?= $(CURDIR)/flow/constraints/lingcod_cxe.sdc
+
+# The platform sets DONT_USE_CELLS itself, so ours must come from the command
+# line. DFFHQx4 has no scan twin; every other flop maps to DFFHQN and is
+# swapped to SDFH after synthesis.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(2) 'DONT_USE_CELLS=$(DONT_USE)'
+
+SLICE = build/cxe_slice
+TOP = build/lingcod_cxe
+SLICE_RESULTS = $(SLICE)/results/asap7/cxe_slice/base
+TOP_RESULTS = $(TOP)/results/asap7/lingcod_cxe/base
+SLICE_ORFS = $(call orfs,cxe_slice,$(SLICE_SDC))
+TOP_ORFS = $(call orfs,lingcod_cxe,$(TOP_SDC)) SLICE_VIEWS=$(CURDIR)/$(SLICE)/abstract
+
+# STAGE KEYS
+# A key holds the checksums of a stage's inputs and the key of the stage
+# before it. It is rewritten only when that content changes, so a stage is
+# redone on a changed input and never on a touched one.
+RTL_COMMON = rtl/common/cxe_pkg.sv $(filter-out rtl/common/cxe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE = $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
+FLOW_SETTINGS = $(DONT_USE) $(FLOW_HOME)
+
+define stage_key
+	@mkdir -p $(@D)
+	@{ cat $(1) /dev/null && md5sum $(2) && echo '$(3)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SLICE
+$(SLICE)/synth.key: FORCE
+	$(call stage_key,,$(RTL_COMMON) $(RTL_SLICE) $(SLICE_SDC) flow/cxe_slice/config.mk flow/scripts/scan_swap.tcl,$(FLOW_SETTINGS))
+
+$(SLICE)/synth.done: $(SLICE)/synth.key
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(SLICE)/floorplan.key: FORCE | $(SLICE)/synth.done
+	$(call stage_key,$(SLICE)/synth.key,flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl)
+
+$(SLICE)/floorplan.done: $(SLICE)/floorplan.key
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+$(SLICE)/global_place.key: FORCE | $(SLICE)/floorplan.done
+	$(call stage_key,$(SLICE)/floorplan.key,flow/scripts/slice_pins.tcl flow/scripts/scan_stitch.tcl)
+
+$(SLICE)/global_place.done: $(SLICE)/global_place.key
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(SLICE)/place.key: FORCE | $(SLICE)/global_place.done
+	$(call stage_key,$(SLICE)/global_place.key,flow/scripts/release_pin_strips.tcl)
+
+$(SLICE)/place.done: $(SLICE)/place.key
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# One corner a session: with both loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top.
+$(SLICE)/abstract.done: $(SLICE)/place.done
+	mkdir -p $(SLICE)/abstract
+	for corner in slow fast; do \
+	  $(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(SLICE_RESULTS)/cxe_slice_$$corner.lib $(SLICE)/abstract/; \
+	done
+	cp $(SLICE_RESULTS)/cxe_slice.lef $(SLICE)/abstract/
+	touch $@
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract
+slice-synth: $(SLICE)/synth.done
+slice-floorplan: $(SLICE)/floorplan.done
+slice-global-place: $(SLICE)/global_place.done
+slice-place: $(SLICE)/place.done
+slice-abstract: $(SLICE)/abstract.done
+
+# TOP
+$(TOP)/synth.key: FORCE
+	$(call stage_key,,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(TOP_SDC) views/cxe_pll_ss.lib flow/lingcod_cxe/config.mk flow/scripts/scan_swap.tcl,$(FLOW_SETTINGS))
+
+# The netlist is loaded into a database (1_synth) with the floorplan, once
+# the slice abstract exists.
+$(TOP)/synth.done: $(TOP)/synth.key
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(TOP)/floorplan.key: FORCE | $(TOP)/synth.done $(SLICE)/abstract.done
+	$(call stage_key,$(TOP)/synth.key $(SLICE)/place.key,views/cxe_pll.lef views/cxe_pll_ff.lib flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl)
+
+$(TOP)/floorplan.done: $(TOP)/floorplan.key
+	$(TOP_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(TOP)/place.key: FORCE | $(TOP)/floorplan.done
+	$(call stage_key,$(TOP)/floorplan.key,flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl)
+
+$(TOP)/place.done: $(TOP)/place.key
+	$(TOP_ORFS) do-place
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP)/synth.done
+top-floorplan: $(TOP)/floorplan.done
+top-place: $(TOP)/place.done
+
+# FLOORPLAN AND SCAN CHECK
+# Holds a placed database to the floorplan and scan targets; CHECK_DB and
+# CHECK_EXPECT (name=value overrides of the plan) select what is held.
+CHECK_LEVEL ?= cxe_slice
+CHECK_DB ?= $(SLICE_RESULTS)/3_3_place_gp.odb
+CHECK_EXPECT ?=
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_EXPECT='$(3)' \
+  CHECK_CONFIG=$(CURDIR)/flow/$(1)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-top check-floorplan-selftest
+check-floorplan: $(SLICE)/global_place.done
+	$(call check_floorplan,$(CHECK_LEVEL),$(CHECK_DB),$(CHECK_EXPECT))
+
+check-floorplan-top: $(TOP)/place.done
+	$(call check_floorplan,lingcod_cxe,$(TOP_RESULTS)/3_place.odb,$(CHECK_EXPECT))
+
+# The clock port is planned on the south edge; expecting it on the north
+# edge must fail.
+check-floorplan-selftest: $(SLICE)/global_place.done
+	@mkdir -p $(SLICE)/selftest
+	@if $(call check_floorplan,cxe_slice,$(CHECK_DB),pin_side:clk=north) > $(SLICE)/selftest/check.log 2>&1; then \
+	  echo "check_floorplan passed a wrong pin side"; exit 1; \
+	fi
+	@grep -q "FAIL pin_side:clk" $(SLICE)/selftest/check.log || { cat $(SLICE)/selftest/check.log; exit 1; }
+	@echo "check_floorplan failed as expected:"; grep "FAIL" $(SLICE)/selftest/check.log
+
+# CI
+.PHONY: ci ci-signoff
+ci: slice-global-place check-floorplan check-floorplan-selftest
+
+ci-signoff: $(SLICE)/global_place.done $(TOP)/synth.done
+	signoff run signoff/cxe_slice.toml --only lock,design,bench
+	signoff run signoff/lingcod_cxe.toml --only lock,design,bench
+	signoff run signoff/cxe_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/lingcod_cxe.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+.PHONY: clean
+clean:
+	rm -rf $(SLICE) $(TOP)

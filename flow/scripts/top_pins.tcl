@@ -1,0 +1,54 @@
+# TOP PINS
+# Host streams at the west end of the spine, network flits on the notch's
+# two edges by its inner corner, reference, test and reset pins on the south
+# edge either side of the PLL halo.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+
+# The notch is the placement blockage in the die's north-east corner.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+    set notch_x [ord::dbu_to_microns [$box xMin]]
+    set notch_y [ord::dbu_to_microns [$box yMin]]
+  }
+}
+set pll [$block findInst [get_full_name [lindex [get_cells -hierarchical -filter "ref_name == cxe_pll" *] 0]]]
+set pll_box [$pll getBBox]
+set pll_west [expr { [ord::dbu_to_microns [$pll_box xMin]] - 8.0 }]
+set pll_east [expr { [ord::dbu_to_microns [$pll_box xMax]] + 8.0 }]
+
+# NETWORK PINS
+# place_pin keeps a location inside the die unless told to force it to the boundary.
+proc place_bus { pins layer first step axis fixed pin_size } {
+  set position $first
+  foreach pin $pins {
+    if { $axis == "x" } {
+      set location [list $position $fixed]
+    } else {
+      set location [list $fixed $position]
+    }
+    place_pin -pin_name [get_name $pin] -layer $layer -location $location -pin_size $pin_size
+    set position [expr { $position + $step }]
+  }
+}
+
+set net_out [get_ports {net_out_* eng_clk_notch}]
+place_bus $net_out M5 [expr { $notch_x + 1.0 }] 0.144 x [expr { $notch_y - 0.25 }] {0.024 0.5}
+
+set net_in [get_ports net_in_*]
+set half [expr { [llength $net_in] / 2 }]
+place_bus [lrange $net_in 0 [expr { $half - 1 }]] M4 [expr { $notch_y + 1.0 }] 0.144 y [expr { $notch_x - 0.25 }] {0.5 0.024}
+place_bus [lrange $net_in $half end] M6 [expr { $notch_y + 1.0 }] 0.128 y [expr { $notch_x - 0.25 }] {0.5 0.032}
+
+# HOST PINS
+set slice_height [ord::dbu_to_microns [[[ord::get_db] findMaster cxe_slice] getHeight]]
+set spine_low [expr { 4.05 + $slice_height }]
+set_io_pin_constraint -region left:$spine_low-[expr { $spine_low + 90.0 }] -pin_names {host_* eng_clk_west}
+
+# CLOCK, RESET AND TEST PINS
+set_io_pin_constraint -region bottom:[expr { $pll_west - 40.0 }]-$pll_west \
+  -pin_names {ref_clk test_clk ref_rst_n eng_rst_n pll_bypass test_mode scan_en}
+set_io_pin_constraint -region bottom:[expr { $pll_west - 150.0 }]-[expr { $pll_west - 40.0 }] -pin_names {scan_in*}
+set_io_pin_constraint -region bottom:$pll_east-[expr { $pll_east + 110.0 }] -pin_names {scan_out*}
