@@ -1,6 +1,5 @@
 // Configuration decoder holding the engine settings and answering every command with a status beat.
 module cxe_config_decoder #(
-  parameter int IDLE_SETTLE = 16,  // cycles the hub must stay idle before earlier records count as merged
   localparam int SLICES = cxe_pkg::NUM_SLICES,
   localparam int CONTEXTS = cxe_pkg::CONTEXTS
 ) (
@@ -87,28 +86,30 @@ module cxe_config_decoder #(
   end
 
   // MERGE SETTLE
-  // A record's credit comes back when it leaves the slice's record queue, up to about ten cycles before its W
-  // stage and before send_context_busy shows it, so each queue must stay idle this long before its records
-  // count as merged.
-  localparam int SETTLE_BITS = $clog2(IDLE_SETTLE + 1);
-  logic [SLICES-1:0][SETTLE_BITS-1:0] settle_count;
-  logic [SLICES-1:0] settled;
+  // A record credit comes back only after its record has issued at Q, so a staging queue that is idle has no
+  // record left before Q. Counted from the first cycle in which queue_quiet shows every credit back (cycle 0),
+  // the last record was at Q in cycle -3 (record_credit at -2, credit count full at -1) and at R in -2. W is
+  // five cycles after R with four adder lanes (seven with two), which puts W at ADD_STAGES, the slice's
+  // context busy bits at ADD_STAGES + 1 and send_busy here at ADD_STAGES + 2.
+  localparam int ADD_STAGES = (cxe_pkg::ADDER_LANES == 2) ? 5 : 3;
+  localparam int MERGE_SETTLE = ADD_STAGES + 2;
+  localparam int SETTLE_BITS = $clog2(MERGE_SETTLE + 1);
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic settled;
 
-  for (genvar k = 0; k < SLICES; k++) begin : g_settle
-    always_ff @(posedge clk) begin
-      if (!rst_n || !queue_quiet[k]) begin
-        settle_count[k] <= '0;
-      end else if (!settled[k]) begin
-        settle_count[k] <= settle_count[k] + 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n || (queue_quiet != '1)) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
     end
-
-    assign settled[k] = (settle_count[k] == SETTLE_BITS'(IDLE_SETTLE));
   end
+
+  assign settled = (settle_count == SETTLE_BITS'(MERGE_SETTLE));
 
   // SEND DRAINS
   // send_idle also covers the packer, which keeps a part-filled flit for the whole of a run, so it is only waited
-  // for after a run end. A slice's drain counts as finished once its queue has settled with send_idle seen.
+  // for after a run end. A slice's drain counts as finished once the queues have settled with send_idle seen.
   logic [SLICES-1:0] drain_pending;
   logic merged;
 
@@ -118,11 +119,11 @@ module cxe_config_decoder #(
     end else if (run_end_written) begin
       drain_pending <= '1;
     end else begin
-      drain_pending <= drain_pending & ~(settled & slice_idle);
+      drain_pending <= drain_pending & ~({SLICES{settled}} & slice_idle);
     end
   end
 
-  assign merged = hub_idle && (settled == '1) && (drain_pending == '0);
+  assign merged = hub_idle && settled && (drain_pending == '0);
 
   // FLUSH DONE COUNT
   logic [3:0] flush_done_total;

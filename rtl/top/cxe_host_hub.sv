@@ -82,23 +82,40 @@ module cxe_host_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_valid || main_advance) begin
-      if (skid_valid) begin
-        main_data <= skid_data;
-        main_last <= skid_last;
-        main_user <= skid_user;
-      end else if (accept) begin
-        main_data <= host_in_tdata;
-        main_last <= host_in_tlast;
-        main_user <= host_in_tuser;
-      end
+  // The beat registers are clock gated, so they need no hold multiplexer.
+  logic main_clk;
+  logic skid_clk;
+
+  cxe_clock_gate u_main_gate (
+    .clk(clk),
+    .enable((!main_valid || main_advance) && (skid_valid || accept)),
+    .test_enable(test_mode),
+    .gated_clk(main_clk)
+  );
+
+  cxe_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(main_valid && !main_advance && accept),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (skid_valid) begin
+      main_data <= skid_data;
+      main_last <= skid_last;
+      main_user <= skid_user;
+    end else begin
+      main_data <= host_in_tdata;
+      main_last <= host_in_tlast;
+      main_user <= host_in_tuser;
     end
-    if (main_valid && !main_advance && accept) begin
-      skid_data <= host_in_tdata;
-      skid_last <= host_in_tlast;
-      skid_user <= host_in_tuser;
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= host_in_tdata;
+    skid_last <= host_in_tlast;
+    skid_user <= host_in_tuser;
   end
 
   // COMMANDS
@@ -235,12 +252,19 @@ module cxe_host_hub #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_load) begin
-      stage1_slice <= slot_slice;
-      stage1_fields <= slot_fields;
-      stage1_dest <= beat_dest;
-    end
+  logic stage1_clk;
+
+  cxe_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(stage1_load),
+    .test_enable(test_mode),
+    .gated_clk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_slice <= slot_slice;
+    stage1_fields <= slot_fields;
+    stage1_dest <= beat_dest;
   end
 
   // STAGING QUEUES

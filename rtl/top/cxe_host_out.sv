@@ -76,6 +76,7 @@ module cxe_host_out #(
   logic [2:0] first_turn;
   logic [2:0] next_first_turn;
   logic [LANES-1:0] take_row;
+  logic [ROWS_PER_BEAT-1:0][LANES-1:0] slot_select;  // one-hot lane for each filled slot
   logic [1:0] slots_used;
   logic [DATA_BITS-1:0] row_beat;
   logic pack_rows;
@@ -84,8 +85,8 @@ module cxe_host_out #(
 
   always_comb begin
     take_row = '0;
+    slot_select = '0;
     slots_used = '0;
-    row_beat = '0;
     next_first_turn = first_turn;
     for (int step = 0; step < TURNS; step++) begin
       logic [2:0] turn;
@@ -94,11 +95,25 @@ module cxe_host_out #(
       lane = SCHEDULE[turn];
       if (pack_rows && has_row[lane] && !take_row[lane] && slots_used != 2'(ROWS_PER_BEAT)) begin
         take_row[lane] = 1'b1;
-        row_beat[ROW_BITS*slots_used +: ROW_BITS] = head[lane][ROW_BITS-1:0];
-        row_beat[ROWS_PER_BEAT*ROW_BITS + 8*slots_used +: 8] = {head[lane][ITEM_BITS-1:ROW_BITS], 1'b1};
+        slot_select[slots_used][lane] = 1'b1;
         slots_used = slots_used + 1'b1;
         next_first_turn = turn + 1'b1;
       end
+    end
+  end
+
+  // SLOT DATA
+  // The schedule only decides the selects, so each slot is a single AND-OR over the sink heads.
+  always_comb begin
+    row_beat = '0;
+    for (int slot = 0; slot < ROWS_PER_BEAT; slot++) begin
+      logic [ITEM_BITS-1:0] item;
+      item = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        item = item | ({ITEM_BITS{slot_select[slot][lane]}} & head[lane]);
+      end
+      row_beat[ROW_BITS*slot +: ROW_BITS] = item[ROW_BITS-1:0];
+      row_beat[ROWS_PER_BEAT*ROW_BITS + 8*slot +: 8] = {item[ITEM_BITS-1:ROW_BITS], slot_select[slot] != '0};
     end
   end
 
@@ -128,6 +143,7 @@ module cxe_host_out #(
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(beat_valid),
     .in_data(beat),
     .in_ready(stage_ready),

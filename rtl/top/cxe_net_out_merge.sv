@@ -97,6 +97,7 @@ module cxe_net_out_merge #(
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .in_valid(merged_valid),
     .in_data(merged_data),
     .in_ready(stage_ready),

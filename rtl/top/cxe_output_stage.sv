@@ -4,6 +4,7 @@ module cxe_output_stage #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -36,12 +37,30 @@ module cxe_output_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      port_data <= skid_valid ? skid_data : in_data;
-    end else if (in_valid) begin
-      skid_data <= in_data;
-    end
+  // Both data registers are clock gated, so neither needs a hold multiplexer.
+  logic port_clk;
+  logic skid_clk;
+
+  cxe_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(output_free),
+    .test_enable(test_mode),
+    .gated_clk(port_clk)
+  );
+
+  cxe_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(!output_free && in_valid),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule
