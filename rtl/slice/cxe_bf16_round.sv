@@ -14,6 +14,9 @@ module cxe_bf16_round (
   assign rounded = sum[31:16] + {15'd0, round_up};
 
   assign value = is_nan ? 16'h7FC0 : rounded;
-  assign zero = ~|value[14:0];
+
+  // Only a magnitude field of zero without a round-up gives zero. An all-ones field
+  // that rounds up is a NaN, so the zero test needs no carry.
+  assign zero = (sum[30:16] == 15'd0) & ~round_up;
 
 endmodule

@@ -109,6 +109,9 @@ module cxe_fp32_add (
   logic        exponent_ge;
   logic        swap_equal;
   logic [23:0] kept_significand;
+  logic [7:0]  reverse_difference;
+  logic [4:0]  forward_clamped;
+  logic [4:0]  reverse_clamped;
 
   // The shifter is steered by the exponents alone. With equal exponents no shift
   // is needed, and the full magnitude compare only decides which operand is larger.
@@ -119,8 +122,13 @@ module cxe_fp32_add (
   assign exponent_ge = ~exponent_difference[8];
   assign swap_equal = (base_exponent == addend_exponent) & ~base_larger;
   assign effective_subtract = base[31] ^ addend[15];
-  assign shift = exponent_ge ? exponent_difference[7:0] : addend_exponent - base_exponent;
-  assign shift_clamped = (shift > 8'd26) ? 5'd26 : shift[4:0];
+  assign reverse_difference = addend_exponent - base_exponent;
+  assign shift = exponent_ge ? exponent_difference[7:0] : reverse_difference;
+
+  // Both differences are clamped before the select, to keep the compare off the shifter path.
+  assign forward_clamped = (exponent_difference[7:0] > 8'd26) ? 5'd26 : exponent_difference[4:0];
+  assign reverse_clamped = (reverse_difference > 8'd26) ? 5'd26 : reverse_difference[4:0];
+  assign shift_clamped = exponent_ge ? forward_clamped : reverse_clamped;
   assign smaller_significand = exponent_ge ? addend_significand : base_significand;
   assign kept_significand = exponent_ge ? base_significand : addend_significand;
   assign smaller_trailing = exponent_ge ? addend_trailing : base_trailing;
@@ -184,6 +192,8 @@ module cxe_fp32_add (
   logic [7:0]  add3_exponent;
   logic [27:0] add3_total;
   logic [4:0]  add3_leading;
+  logic        add3_no_shift;
+  logic        add3_one_shift;
 
   always_ff @(posedge clk) begin
     add3_override <= add2_override;
@@ -193,6 +203,8 @@ module cxe_fp32_add (
     add3_exponent <= add2_exponent;
     add3_total <= total;
     add3_leading <= leading_zeros(total[26:0]);
+    add3_no_shift <= ~total[27] & total[26];
+    add3_one_shift <= ~total[27] & ~total[26] & total[25];
   end
 
   // STAGE A3: NORMALIZE, ROUND AND PACK
@@ -208,15 +220,17 @@ module cxe_fp32_add (
   logic        near_rest;
   logic [26:0] far_normalized;
   logic signed [9:0] exponent_normalized;
+  logic signed [9:0] exponent_incremented;
   logic        round_up;
   logic [32:0] rounded_wide;
   logic [24:0] rounded;
-  logic signed [9:0] exponent_rounded;
+  logic [7:0]  exponent_rounded;
+  logic        overflow;
   logic [31:0] packed_sum;
 
   assign carry_out = add3_total[27];
-  assign no_shift = ~carry_out & add3_total[26];
-  assign one_shift = ~carry_out & ~add3_total[26] & add3_total[25];
+  assign no_shift = add3_no_shift;
+  assign one_shift = add3_one_shift;
   assign near = carry_out | no_shift | one_shift;
 
   always_comb begin
@@ -242,7 +256,12 @@ module cxe_fp32_add (
   assign rounded_wide = prefix_add({8'd0, near_significand}, 32'd0, round_up);
   assign far_normalized = add3_total[26:0] << add3_leading;
   assign rounded = near ? rounded_wide[24:0] : {1'b0, far_normalized[26:3]};
-  assign exponent_rounded = exponent_normalized + $signed({9'd0, rounded[24]});
+
+  // The exponent increment and overflow test run beside the rounding, so the
+  // rounding carry only selects.
+  assign exponent_incremented = exponent_normalized + 10'sd1;
+  assign exponent_rounded = rounded[24] ? exponent_incremented[7:0] : exponent_normalized[7:0];
+  assign overflow = rounded[24] ? (exponent_incremented >= 10'sd255) : (exponent_normalized >= 10'sd255);
 
   // A result below the normal range is written as zero of its sign. Exact cancellation gives +0.
   always_comb begin
@@ -252,7 +271,7 @@ module cxe_fp32_add (
       packed_sum = {add3_sign & ~add3_subtract, 31'd0};
     end else if (exponent_normalized <= 10'sd0) begin
       packed_sum = {add3_sign, 31'd0};
-    end else if (exponent_rounded >= 10'sd255) begin
+    end else if (overflow) begin
       packed_sum = {add3_sign, 8'hFF, 23'd0};
     end else begin
       packed_sum = {add3_sign, exponent_rounded[7:0], rounded[22:0]};

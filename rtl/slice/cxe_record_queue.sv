@@ -16,7 +16,8 @@ module cxe_record_queue
 );
 
   localparam int DEPTH = SLICE_RECORD_CREDITS;
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int STORE_DEPTH = DEPTH - 1;
+  localparam int COUNT_BITS = $clog2(DEPTH);
 
   // PORT REGISTER
   logic                        port_valid;
@@ -36,62 +37,101 @@ module cxe_record_queue
     end
   end
 
-  // QUEUE
-  logic [RECORD_PORT_BITS-1:0] entries [DEPTH];
-  logic [POINTER_BITS-1:0]     write_pointer;
-  logic [POINTER_BITS-1:0]     read_pointer;
-  logic [POINTER_BITS:0]       occupancy;
-  logic                        queue_empty;
+  // QUEUE CONTROL
+  // The oldest record sits in a head register and the rest in fifteen storage
+  // entries, so the read multiplexer ends at the head register and not in the
+  // merge issue logic.
+  logic                        head_full;
+  logic [RECORD_PORT_BITS-1:0] head_entry;
+  logic [STORE_DEPTH-1:0]      write_select;     // one-hot
+  logic [STORE_DEPTH-1:0]      read_select;      // one-hot
+  logic [COUNT_BITS-1:0]       stored;
+  logic                        stored_empty;
   logic                        write;
   logic                        queue_pop;
-  logic                        queue_clk;
+  logic                        to_head;
+  logic                        to_store;
+  logic                        refill;
 
-  assign queue_empty = occupancy == '0;
+  assign stored_empty = stored == '0;
 
   // An empty queue hands the port register straight to the issue stage.
-  assign head_valid = port_valid | ~queue_empty;
-  assign head = queue_empty ? port_data : entries[read_pointer];
-  assign queue_pop = pop & ~queue_empty;
-  assign write = port_valid & ~(pop & queue_empty);
+  assign head_valid = port_valid | head_full;
+  assign head = head_full ? head_entry : port_data;
+  assign queue_pop = pop & head_full;
+  assign write = port_valid & ~(pop & ~head_full);
+  assign to_head = write & (~head_full | (queue_pop & stored_empty));
+  assign to_store = write & ~to_head;
+  assign refill = queue_pop & ~stored_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      occupancy <= '0;
+      head_full <= 1'b0;
+      write_select <= STORE_DEPTH'(1);
+      read_select <= STORE_DEPTH'(1);
+      stored <= '0;
       record_credit <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= write_pointer + 1'b1;
+      head_full <= (head_full & ~queue_pop) | to_head | refill;
+      if (to_store) begin
+        write_select <= {write_select[STORE_DEPTH-2:0], write_select[STORE_DEPTH-1]};
       end
-      if (queue_pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (refill) begin
+        read_select <= {read_select[STORE_DEPTH-2:0], read_select[STORE_DEPTH-1]};
       end
-      occupancy <= occupancy + (POINTER_BITS+1)'(write) - (POINTER_BITS+1)'(queue_pop);
+      stored <= stored + COUNT_BITS'(to_store) - COUNT_BITS'(refill);
       record_credit <= pop;
     end
   end
 
-  cxe_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (write),
-    .test_enable (test_mode),
-    .gated_clk   (queue_clk)
-  );
+  // STORAGE
+  // Every port record is written at the write pointer, and the pointer moves
+  // only when the record is kept there. This keeps the late pop out of the
+  // storage enables. The entry is free unless all fifteen are full, and then
+  // the sender's credits force a pop that refills the head from that same
+  // entry in the same cycle.
+  logic [RECORD_PORT_BITS-1:0] entries [STORE_DEPTH];
+  logic [RECORD_PORT_BITS-1:0] stored_head;
 
-  always_ff @(posedge queue_clk) begin
-    if (write) begin
-      entries[write_pointer] <= port_data;
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    logic                        entry_clk;
+    logic [RECORD_PORT_BITS-1:0] entry_data;
+
+    cxe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (port_valid & write_select[entry]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= port_data;
+    end
+
+    assign entries[entry] = entry_data;
+  end
+
+  always_comb begin
+    stored_head = '0;
+    for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+      stored_head |= entries[entry] & {RECORD_PORT_BITS{read_select[entry]}};
     end
   end
 
-  assign empty = ~port_valid & queue_empty;
+  // HEAD REGISTER
+  always_ff @(posedge clk) begin
+    if (to_head | refill) begin
+      head_entry <= stored_empty ? port_data : stored_head;
+    end
+  end
+
+  assign empty = ~port_valid & ~head_full;
   assign arrival_at_empty = record_valid & ~record_data[RECORD_PORT_BITS-1] & empty;
 
   // The sender never holds more records than the queue can take.
   always_ff @(posedge clk) begin
-    if (rst_n && write) begin
-      assert (occupancy != (POINTER_BITS+1)'(DEPTH) || queue_pop);
+    if (rst_n && port_valid && head_full && stored == COUNT_BITS'(STORE_DEPTH)) begin
+      assert (pop);
     end
   end
 

@@ -33,6 +33,24 @@ module cxe_slice
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
 
+  // PORT REGISTERS
+  // The reset port is registered once and then fanned out over a full cycle,
+  // so every unit leaves reset one cycle after the port does.
+  logic                  unit_rst_n;
+  logic [SLICE_BITS-1:0] slice_id_reg;
+  logic [RANK_BITS-1:0]  local_rank_reg;
+  logic [31:0]           hash_seed_reg;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    slice_id_reg <= slice_id;
+    local_rank_reg <= local_rank;
+    hash_seed_reg <= hash_seed;
+  end
+
   // RECORD QUEUE
   logic                        head_valid;
   logic [RECORD_PORT_BITS-1:0] head;
@@ -42,7 +60,7 @@ module cxe_slice
 
   cxe_record_queue u_record_queue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n),
     .test_mode        (test_mode),
     .record_valid     (record_valid),
     .record_data      (record_data),
@@ -61,9 +79,9 @@ module cxe_slice
 
   cxe_unpacker u_unpacker (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n),
     .test_mode      (test_mode),
-    .hash_seed      (hash_seed),
+    .hash_seed      (hash_seed_reg),
     .flit_in_valid  (flit_in_valid),
     .flit_in_data   (flit_in_data),
     .flit_in_credit (flit_in_credit),
@@ -87,9 +105,9 @@ module cxe_slice
 
   cxe_merge_pipeline u_merge (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n),
     .test_mode          (test_mode),
-    .slice_id           (slice_id),
+    .slice_id           (slice_id_reg),
     .record_valid       (head_valid),
     .record_item        (head),
     .record_pop         (record_pop),
@@ -123,7 +141,7 @@ module cxe_slice
 
   cxe_victim_buffer u_victim_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (unit_rst_n),
     .reserve     (victim_reserve),
     .unreserve   (victim_unreserve),
     .push        (victim_push),
@@ -137,10 +155,10 @@ module cxe_slice
 
   cxe_packer u_packer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_rst_n),
     .test_mode       (test_mode),
-    .slice_id        (slice_id),
-    .local_rank      (local_rank),
+    .slice_id        (slice_id_reg),
+    .local_rank      (local_rank_reg),
     .in_valid        (packer_valid),
     .in_ready        (packer_ready),
     .in_item         (packer_item),
@@ -153,9 +171,9 @@ module cxe_slice
   // ROW BUFFER
   cxe_row_buffer u_row_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (unit_rst_n),
     .test_mode   (test_mode),
-    .slice_id    (slice_id),
+    .slice_id    (slice_id_reg),
     .reserve     (row_reserve),
     .unreserve   (row_unreserve),
     .push        (row_push),
@@ -169,7 +187,7 @@ module cxe_slice
   // SEND IDLE
   // A record on the port shows in send_idle two cycles later, through the port register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       send_idle <= 1'b0;
     end else begin
       send_idle <= records_empty & ~send_busy & victims_empty & packer_idle;

@@ -18,17 +18,20 @@ module cxe_unpack_queue #(
   logic [WIDTH-1:0]      entries [DEPTH];
   logic [POINTER_BITS:0] write_pointer;
   logic [POINTER_BITS:0] read_pointer;
+  logic [DEPTH-1:0]      read_select;    // one-hot copy of the read pointer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= DEPTH'(1);
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (read_valid & read_ready) begin
         read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
@@ -53,6 +56,14 @@ module cxe_unpack_queue #(
   end
 
   assign read_valid = write_pointer != read_pointer;
-  assign read_data = entries[read_pointer[POINTER_BITS-1:0]];
+
+  // The data multiplexer is steered by the one-hot copy, so the pointer fanout
+  // stays short ahead of the merge issue logic.
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      read_data |= entries[entry] & {WIDTH{read_select[entry]}};
+    end
+  end
 
 endmodule

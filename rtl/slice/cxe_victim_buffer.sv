@@ -20,7 +20,7 @@ module cxe_victim_buffer
 
   logic [170:0]            entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        read_select;    // one-hot
   logic [POINTER_BITS:0]   occupancy;
   logic [POINTER_BITS:0]   unreserved;     // neither holding an item nor promised to one
   logic                    pop;
@@ -30,7 +30,7 @@ module cxe_victim_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       occupancy <= '0;
       unreserved <= (POINTER_BITS+1)'(DEPTH);
     end else begin
@@ -38,7 +38,7 @@ module cxe_victim_buffer
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       occupancy <= occupancy + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
       unreserved <= unreserved - (POINTER_BITS+1)'(reserve) + (POINTER_BITS+1)'(unreserve) + (POINTER_BITS+1)'(pop);
@@ -54,6 +54,14 @@ module cxe_victim_buffer
   assign can_reserve = unreserved != '0;
   assign empty = occupancy == '0;
   assign out_valid = ~empty;
-  assign out_item = entries[read_pointer];
+
+  // A one-hot read select keeps the pointer fanout short ahead of the packer's
+  // rounding and key delta.
+  always_comb begin
+    out_item = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      out_item |= entries[entry] & {171{read_select[entry]}};
+    end
+  end
 
 endmodule
