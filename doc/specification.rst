@@ -1,7 +1,7 @@
 Lingcod-CXE specification
 =========================
 
-Lingcod-CXE is the compressed all-to-all exchange engine of one 400 Gb/s NIC port, built in ASAP7 for 900 MHz. The host streams gradient update records in. We merge records that share a key, compress them into self-contained 512-bit flits for the transport engine, and merge what arrives from the network into reduced rows that go back to the host. The design is one top level (``lingcod_cxe``) holding eight instances of one hardened slice (``cxe_slice``, ``u_slice0`` to ``u_slice7``), 40 SRAMs and one PLL (``cxe_pll``).
+Lingcod-CXE is the compressed all-to-all exchange engine of one 400 Gb/s NIC port, built in ASAP7 for 900 MHz. The host streams gradient update records in. We merge records that share a key, compress them into self-contained 512-bit flits for the transport engine, and merge what arrives from the network into reduced rows that go back to the host. The design is one top level (``lingcod_cxe``) holding eight instances of one hardened slice (``cxe_slice``, instances ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``), 40 SRAMs and one PLL (``cxe_pll``).
 
 Formats, commands and what is seen at the ports are given in the interface note (Lingcod-CXE interface) and are not repeated here.
 
@@ -313,7 +313,7 @@ Resets
 
 - Its assertion is synchronized. It enters the first stage of the engine reset synchronizer on the gated engine clock, so the engine reset asserts on the second engine edge and the handshake outputs change only on engine edges. A pulse of two engine cycles is sampled cleanly by at least one edge.
 - Every engine register is cleared: queues, pipelines, the valid bits of both tables (every table is empty), packer, flit buffer pointers, unpacker, lanes, configuration (rank 0, seed 0, every context disabled) and ``dropped_records``. Records, flits and rows in flight are lost, and a run cut by the reset gets no last-of-run flit.
-- All registers reset synchronously on one edge. Clock gates whose registers need the reset are enabled while the reset is asserted.
+- All registers reset synchronously on one edge. Clock gates whose registers need the reset are enabled while the reset is asserted. Each slice registers the engine reset once at its boundary, so a slice enters and leaves reset one edge after the top.
 - The PLL, the lock counter, the clock-good gate and the engine clock outputs keep running, so the neighbours keep their clock.
 - The engine leaves reset two engine edges after ``eng_rst_n`` rises.
 
@@ -323,7 +323,7 @@ Resets
 - Two reference cycles guarantee that one reference edge inside the pulse clears the clock-good register, so the gate cannot reopen on the old lock when the pulse ends. The PLL is reset two reference edges after the reference reset asserts, so its lock falls and holds the engine cleared until it relocks.
 - After release the reference reset ends on the second reference edge, the PLL reset two edges later, then the PLL locks, the lock is synchronized and counted, the clock-good bit crosses, and the gate opens. The engine reset ends two gated edges later, so every engine register is cleared synchronously on two edges.
 
-No port accepts a transfer while the logic behind it is in reset. ``host_in_tready``, ``net_in_ready``, ``host_out_tvalid`` and ``net_out_valid`` are gated low by the engine reset at the pins, because their registers clear only on an edge. The slice ports are credit based, and both ends of every slice port reset on the same edge.
+No port accepts a transfer while the logic behind it is in reset. ``host_in_tready``, ``net_in_ready``, ``host_out_tvalid`` and ``net_out_valid`` are gated low by the engine reset at the pins, because their registers clear only on an edge. The slice ports are credit based. A slice leaves reset one edge after the top, and no record, flit or credit can reach a slice port sooner than three edges after the top leaves reset, so nothing is lost in that edge.
 
 Both stages of every reset synchronizer are ``DFFASRHQNx1`` flops, cleared asynchronously and kept out of the scan chains. No ASAP7 scan flop has an asynchronous reset, so every other register uses a synchronous reset.
 

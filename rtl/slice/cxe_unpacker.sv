@@ -51,17 +51,18 @@ module cxe_unpacker
   // Halves fill the slots in arrival order. Slots 0 and 1 hold the flit being unpacked, and
   // the next flit moves up into them when it is done.
   logic [HALF_FLIT_BITS-1:0] halves [HALF_SLOTS];
-  logic [2:0]                stored_halves;
-  logic [2:0]                kept_halves;
+  localparam int COUNT_BITS = $clog2(HALF_SLOTS + 1);
+  logic [COUNT_BITS-1:0]     stored_halves;
+  logic [COUNT_BITS-1:0]     kept_halves;
   logic                      pop;
 
-  assign kept_halves = pop ? stored_halves - 3'd2 : stored_halves;
+  assign kept_halves = pop ? stored_halves - COUNT_BITS'(2) : stored_halves;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       stored_halves <= '0;
     end else begin
-      stored_halves <= kept_halves + {2'd0, port_valid};
+      stored_halves <= kept_halves + COUNT_BITS'(port_valid);
     end
   end
 
@@ -72,7 +73,7 @@ module cxe_unpacker
     logic slot_clk;
     logic [HALF_FLIT_BITS-1:0] half_data;
 
-    assign slot_write = port_valid && (kept_halves == 3'(slot));
+    assign slot_write = port_valid && (kept_halves == COUNT_BITS'(slot));
     assign slot_enable = slot_write | (pop && (slot + 2 < HALF_SLOTS));
 
     cxe_clock_gate u_slot_gate (
