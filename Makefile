@@ -57,7 +57,7 @@ $(SLICE)/floorplan.done: $(SLICE)/floorplan.key
 	touch $@
 
 $(SLICE)/global_place.key: FORCE | $(SLICE)/floorplan.done
-	$(call stage_key,$(SLICE)/floorplan.key,flow/scripts/slice_pins.tcl flow/scripts/scan_stitch.tcl)
+	$(call stage_key,$(SLICE)/floorplan.key,flow/cxe_slice/place.mk flow/scripts/slice_pins.tcl flow/scripts/scan_stitch.tcl)
 
 $(SLICE)/global_place.done: $(SLICE)/global_place.key
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -74,7 +74,7 @@ $(SLICE)/place.done: $(SLICE)/place.key
 # clock-to-output and hide hold misses at the top.
 $(SLICE)/abstract.done: $(SLICE)/place.done
 	mkdir -p $(SLICE)/abstract
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(SLICE_RESULTS)/cxe_slice_$$corner.lib $(SLICE)/abstract/; \
 	done
@@ -107,7 +107,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.key
 	touch $@
 
 $(TOP)/place.key: FORCE | $(TOP)/floorplan.done
-	$(call stage_key,$(TOP)/floorplan.key,flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl)
+	$(call stage_key,$(TOP)/floorplan.key,flow/lingcod_cxe/place.mk flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl)
 
 $(TOP)/place.done: $(TOP)/place.key
 	$(TOP_ORFS) do-place
@@ -117,6 +117,22 @@ $(TOP)/place.done: $(TOP)/place.key
 top-synth: $(TOP)/synth.done
 top-floorplan: $(TOP)/floorplan.done
 top-place: $(TOP)/place.done
+
+# PLACED TIMING
+# Setup at the slow corner, func mode, with placement parasitics.
+slow_libs = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk SLICE_VIEWS=$(CURDIR)/$(SLICE)/abstract print-SLOW_LIB_FILES 2>/dev/null \
+  | sed -n 's/^SLOW_LIB_FILES: //p')
+place_timing = TIMING_LIBS='$(call slow_libs,$(1))' TIMING_DB=$(2)/3_place.odb TIMING_SDC=$(2)/3_place.sdc \
+  PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_place_timing.tcl \
+  > $(3) 2>&1 || { tail -20 $(3); exit 1; }; grep -v '^\[WARNING STA' $(3)
+
+.PHONY: slice-place-timing top-place-timing
+slice-place-timing: $(SLICE)/place.done
+	$(call place_timing,cxe_slice,$(SLICE_RESULTS),$(SLICE)/place_timing.rpt)
+
+top-place-timing: $(TOP)/place.done
+	$(call place_timing,lingcod_cxe,$(TOP_RESULTS),$(TOP)/place_timing.rpt)
 
 # FLOORPLAN AND SCAN CHECK
 # Holds a placed database to the floorplan and scan targets; CHECK_DB and
@@ -145,15 +161,31 @@ check-floorplan-selftest: $(SLICE)/global_place.done
 	@grep -q "FAIL pin_side:clk" $(SLICE)/selftest/check.log || { cat $(SLICE)/selftest/check.log; exit 1; }
 	@echo "check_floorplan failed as expected:"; grep "FAIL" $(SLICE)/selftest/check.log
 
+# LAYOUT PICTURES
+# One box for each placed instance, drawn by KLayout into runs/.
+picture = PICTURE_DB=$(1) PICTURE_BOXES=$(2) openroad -exit -no_splash -threads $(NUM_CORES) scripts/picture_boxes.tcl && \
+  klayout -zz -r scripts/layout_picture.py -rd boxes=$(2) -rd out=$(3) -rd width=$(4)
+
+.PHONY: pictures
+pictures: runs/cxe_slice_place.png runs/lingcod_cxe_place.png
+
+runs/cxe_slice_place.png: $(SLICE)/place.done
+	$(call picture,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place_boxes.txt,$@,500)
+
+runs/lingcod_cxe_place.png: $(TOP)/place.done
+	$(call picture,$(TOP_RESULTS)/3_place.odb,$(TOP)/place_boxes.txt,$@,1400)
+
 # CI
+# The top's sign-off reads the slice through its abstract, so ci-signoff
+# places the slice to the end and writes its views.
 .PHONY: ci ci-signoff
 ci: slice-global-place check-floorplan check-floorplan-selftest
 
-ci-signoff: $(SLICE)/global_place.done $(TOP)/synth.done
-	signoff run signoff/cxe_slice.toml --only lock,design,bench
-	signoff run signoff/lingcod_cxe.toml --only lock,design,bench
-	signoff run signoff/cxe_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/lingcod_cxe.toml --early $(TOP_RESULTS)/1_2_yosys.v
+ci-signoff: $(SLICE)/global_place.done $(SLICE)/abstract.done $(TOP)/synth.done
+	signoff run -j $(NUM_CORES) signoff/cxe_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
+	signoff run -j $(NUM_CORES) signoff/lingcod_cxe.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run -j $(NUM_CORES) signoff/cxe_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_slice_early
+	signoff run -j $(NUM_CORES) signoff/lingcod_cxe.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 .PHONY: clean
 clean:

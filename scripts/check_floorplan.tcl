@@ -241,7 +241,7 @@ if { $level == "cxe_slice" } {
   # SLICES
   set slices {}
   foreach inst $macros {
-    if { [[$inst getMaster] getName] == "cxe_slice" && [regexp {\[(\d)\\?\]} [$inst getName] -> index] } {
+    if { [[$inst getMaster] getName] == "cxe_slice" && [regexp {(\d)\D*$} [$inst getName] -> index] } {
       dict set slices $index $inst
     }
   }
@@ -342,14 +342,34 @@ report scan_flops [expr { $scan_flops > 0 && [llength $plain] == 0 }] \
   "$scan_flops scan flops, [llength $plain] other flops outside the reset synchronizers [lrange $plain 0 4]"
 report scan_stitched [expr { [llength $unscanned] == 0 }] "[llength $unscanned] open SI or SE pins [lrange $unscanned 0 4]"
 
-set chain_outputs 0
-foreach bterm [$block getBTerms] {
-  if { [string match scan_out* [$bterm getName]] && [$bterm getNet] != "NULL" } {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if { [[$iterm getMTerm] getName] == "QN" && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
-        incr chain_outputs
+# Port buffers from repair are followed back to the chain's last flop.
+proc chain_driver { net } {
+  for { set hops 0 } { $net != "NULL" && $hops < 8 } { incr hops } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
       }
     }
+    if { $driver == "" } {
+      return ""
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if { [string match SDF* $master_name] && [[$driver getMTerm] getName] == "QN" } {
+      return $driver
+    }
+    if { ![string match BUF* $master_name] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set chain_outputs 0
+foreach bterm [$block getBTerms] {
+  if { [string match scan_out* [$bterm getName]] && [$bterm getNet] != "NULL" && [chain_driver [$bterm getNet]] != "" } {
+    incr chain_outputs
   }
 }
 report scan_chains [expr { $chain_outputs > 0 }] "$chain_outputs scan_out ports driven by a chain's last flop"

@@ -48,3 +48,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL passes the slice chains through and ties the top's own scan_out bits low"
+
+# SCAN, TEST-MODE AND NEIGHBOUR CLOCK PORTS
+# Scan ports get half the period of the mode's port clock. In shift the
+# host and network ports are held on the test clock with the same half period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "net_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The engine clock outputs must leave within the 600 ps insertion target.
+[[timing.port]]
+name = "eng_clk_*"
+modes = ["func"]
+output_ns = [0.0, 0.511]
+
+[[timing.port]]
+name = "eng_clk_*"
+modes = ["bypass", "shift"]
+output_ns = [0.0, 9.4]

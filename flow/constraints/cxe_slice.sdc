@@ -45,10 +45,15 @@ foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
 }
 
 # DRIVERS AND LOADS
-# The clock port has no driving cell, so the timing views written from this file
-# do not count one into every arc.
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+
+# Sign-off drives clk like the data inputs. The flow leaves it undriven, because
+# the timing views written from this file would count the driver into every arc.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

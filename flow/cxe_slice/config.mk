@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(RAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS)
+# Typical is used only for the sign-off view of the abstract.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS)
 
 # FLOORPLAN
 # Outline from 53% utilization of cells and SRAMs, see flow/README.rst.
@@ -45,17 +47,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pins.tcl
 
-# PLACEMENT
-# With routability mode at a density of 0.62 the placer stopped at a weighted
-# congestion of 1.23 after 22 rounds (14 minutes). Cells are spread wider
-# instead, and congestion is judged at global route.
-export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/release_pin_strips.tcl
-export HOLD_SLACK_MARGIN = 10
-export SKIP_REPORT_METRICS = 1
+include $(PROJECT_ROOT)/flow/cxe_slice/place.mk
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -47,13 +47,7 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 
-# PLACEMENT
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 10
-export SKIP_REPORT_METRICS = 1
+include $(PROJECT_ROOT)/flow/lingcod_cxe/place.mk
 
 # ROUTING
 # M8 and M9 carry supply only.

@@ -26,8 +26,8 @@ proc snap { value grid } {
 proc find_slice { index } {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    # odb keeps the escaped name, g_slice\[3\].u_slice
-    if { [[$inst getMaster] getName] == "cxe_slice" && [regexp {\[(\d)\\?\]} [$inst getName] -> number] && $number == $index } {
+    # the slice number is the last digit of the name (g_slice\[3\].u_slice or u_slice3)
+    if { [[$inst getMaster] getName] == "cxe_slice" && [regexp {(\d)\D*$} [$inst getName] -> number] && $number == $index } {
       return $inst
     }
   }
@@ -102,6 +102,19 @@ foreach index {6 7} {
   place_macro -macro_name [[find_slice $index] getName] -location [list [snap $x 0.054] $south_y] -orientation MX
   set x [expr { $x + $slice_width + $channel }]
 }
+
+# CHANNELS AND MARGINS
+# Rows are kept only in the spine and the top column. Every top cell connects
+# at the slices' spine edges, the PLL or the die pins by the spine, so the 6 um
+# channels and the 1.5 um margin strips around the slice rows hold nothing the
+# top needs. Left in, they took the overflow that the spine pushed out and the
+# global placer diverged on these strips between the slices.
+set column_east [expr { $column_x + $column_width }]
+set south_edge [expr { $spine_low + 2.0 }]
+set north_edge [expr { $north_y - 2.0 }]
+cut_rows_in 0 0 $column_x $south_edge
+cut_rows_in $column_east 0 $die_width $south_edge
+cut_rows_in 0 $north_edge $die_width $die_height
 
 # NOTCH
 # Its west edge keeps one channel from slice 2; its south edge is the middle

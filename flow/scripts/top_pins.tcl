@@ -48,7 +48,10 @@ set spine_low [expr { 4.05 + $slice_height }]
 set_io_pin_constraint -region left:$spine_low-[expr { $spine_low + 90.0 }] -pin_names {host_* eng_clk_west}
 
 # CLOCK, RESET AND TEST PINS
-set_io_pin_constraint -region bottom:[expr { $pll_west - 40.0 }]-$pll_west \
-  -pin_names {ref_clk test_clk ref_rst_n eng_rst_n pll_bypass test_mode scan_en}
-set_io_pin_constraint -region bottom:[expr { $pll_west - 150.0 }]-[expr { $pll_west - 40.0 }] -pin_names {scan_in*}
-set_io_pin_constraint -region bottom:$pll_east-[expr { $pll_east + 110.0 }] -pin_names {scan_out*}
+# The south edge has rows only in the top column, so these pins stay between
+# the column's edges and the PLL halo, 26.5 um on either side.
+set column_west [expr { $pll_west - 26.5 }]
+set column_east [expr { $pll_east + 26.5 }]
+set_io_pin_constraint -region bottom:$column_west-$pll_west \
+  -pin_names {ref_clk test_clk ref_rst_n eng_rst_n pll_bypass test_mode scan_en scan_in*}
+set_io_pin_constraint -region bottom:$pll_east-$column_east -pin_names {scan_out*}

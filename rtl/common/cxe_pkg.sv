@@ -33,8 +33,9 @@ package cxe_pkg;
   parameter int RECORD_PORT_BITS = 115;
 
   // SCAN PORTS
-  parameter int SLICE_SCAN_PORTS = 6;
-  parameter int TOP_SCAN_PORTS = 8 + NUM_SLICES * SLICE_SCAN_PORTS;
+  parameter int SLICE_SCAN_PORTS = 7;
+  parameter int TOP_OWN_SCAN_PORTS = 17;
+  parameter int TOP_SCAN_PORTS = TOP_OWN_SCAN_PORTS + NUM_SLICES * SLICE_SCAN_PORTS;
 
   // QUEUES AND CREDITS
   parameter int SLICE_RECORD_CREDITS = 16;

@@ -1,0 +1,15 @@
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# On the default grid of 1024 x 1024 bins (0.78 x 0.46 um) the placer diverged
+# every time the overflow reached 0.21, unnoticed, and then scattered the cells
+# over the slices and the notch. On 512 x 512 bins the divergence is seen and
+# the placer goes back to its best snapshot.
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 512
+export GPL_TIMING_DRIVEN = 1
+# Routability mode is off as in the slice, where it stalled the placer;
+# congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
