@@ -121,9 +121,14 @@ class Case:
         values = random_values(self.rng)
         return m.HostRecord(self.rng.getrandbits(32), values, self.rng.getrandbits(8), self.rng.getrandbits(8), False)
 
-    def net(self, flits, first_gap=NET_START_GAP, gap_limit=3):
-        for flit in flits:
-            gap = first_gap if not self.net_in else self.rng.randint(0, gap_limit)
+    def net(self, flits, first_gap=None, gap_limit=3):
+        for number, flit in enumerate(flits):
+            if number == 0 and first_gap is not None:
+                gap = first_gap
+            elif not self.net_in:
+                gap = NET_START_GAP
+            else:
+                gap = self.rng.randint(0, gap_limit)
             word = m.encode_flit(flit)
             self.net_in.append((word, gap))
             self.engine.net_in_flit(word)
@@ -609,7 +614,319 @@ def make_short_runs():
     return case
 
 
-CASES = (make_basic, make_evictions, make_packing, make_receive, make_loopback, make_config, make_arithmetic, make_short_runs)
+# KEY PLACEMENT
+@functools.lru_cache(maxsize=None)
+def low_keys_by_hash():
+    # Keys below 2^16 for every hash value; the hash is linear, so a high half can be corrected with one of these.
+    table = {}
+    for key in range(1 << 16):
+        table.setdefault(m.cxe_hash(key, 0, 0), []).append(key)
+    return table
+
+
+def key_at(slice_id, index, context_id, seed, rng):
+    offset = m.cxe_hash(0, context_id, seed)
+    high = rng.getrandbits(16) << 16
+    target = (slice_id | (index << 3)) ^ offset ^ m.cxe_hash(high, 0, 0)
+    key = high | rng.choice(low_keys_by_hash()[target])
+    assert m.place(key, context_id, seed) == (slice_id, index)
+    return key
+
+
+# RANDOM SUMS
+def wide_bf16(rng, exponent):
+    exponent = max(1, min(0xFE, exponent))
+    return (rng.getrandbits(1) << 15) | (exponent << 7) | rng.getrandbits(7)
+
+
+def wide_values(rng, base):
+    # Most values sit within a few binades of the key's base, so significands overlap and carries run far.
+    values = []
+    for _ in range(m.LANES):
+        choice = rng.random()
+        if choice < 0.75:
+            values.append(wide_bf16(rng, base + rng.randint(-3, 3)))
+        elif choice < 0.9:
+            values.append(wide_bf16(rng, base + rng.choice((-1, 1)) * rng.randint(8, 40)))
+        elif choice < 0.95:
+            values.append(wide_bf16(rng, rng.randint(1, 0xFE)))
+        else:
+            values.append(rng.choice((0x0000, 0x8000)))
+    return tuple(values)
+
+
+def make_random_sums():
+    case = Case("random_sums", 909)
+    rng = case.rng
+    local = 0x15
+    maps = {0: 0x60, 2: 0x62}
+    case.command(m.OP_SET_RANK, tag=0x01, rank=local)
+    for number, (context_id, table_id) in enumerate(maps.items()):
+        case.command(m.OP_SET_MAP, tag=0x02 + number, context_id=context_id, enable=1, table_id=table_id)
+
+    # send side, many hits per key, most keys in slice 0
+    for dest in (0x16, 0x17):
+        groups = []
+        used = set()
+        for number in range(20):
+            context_id = rng.choice(tuple(maps))
+            slice_id = 0 if number < 14 else rng.randrange(1, m.NUM_SLICES)
+            while True:
+                index = rng.randrange(m.TABLE_ENTRIES)
+                if (slice_id, index) not in used:
+                    used.add((slice_id, index))
+                    break
+            key = key_at(slice_id, index, context_id, 0, rng)
+            base = rng.randint(90, 165)
+            groups.append([m.HostRecord(key, wide_values(rng, base), maps[context_id]) for _ in range(rng.randint(20, 40))])
+        case.run(merge_sequences(groups, rng), dest=dest)
+
+    # receive side, rows in FP32
+    used = set()
+    streams = []
+    for source in (0x21, 0x22):
+        per_slice = [[] for _ in range(m.NUM_SLICES)]
+        groups = []
+        for number in range(12):
+            context_id = rng.choice(tuple(maps))
+            slice_id = 0 if number < 9 else rng.randrange(1, m.NUM_SLICES)
+            while True:
+                index = rng.randrange(m.TABLE_ENTRIES)
+                if (slice_id, index, context_id) not in used:
+                    used.add((slice_id, index, context_id))
+                    break
+            key = key_at(slice_id, index, context_id, 0, rng)
+            base = rng.randint(90, 165)
+            records = []
+            for _ in range(rng.randint(25, 45)):
+                lanes = [None if value in (0x0000, 0x8000) or rng.random() < 0.15 else value
+                         for value in wide_values(rng, base)]
+                if all(value is None for value in lanes):
+                    lanes[2] = wide_bf16(rng, base)
+                records.append(m.FlitRecord(context_id, key, tuple(lanes)))
+            groups.append((slice_id, records))
+        for slice_id, records in groups:
+            per_slice[slice_id].append(records)
+        for slice_id in range(m.NUM_SLICES):
+            packer = m.Packer(slice_id)
+            flits = []
+            for record in merge_sequences(per_slice[slice_id], rng):
+                flits += packer.add_record(record, local, source)
+            flits.append(packer.end_run(local, source))
+            streams.append(flits)
+    case.net(merge_sequences(streams, rng))
+
+    case.command(m.OP_FLUSH, tag=0x10, context_id=0, gap=HOLD_FOR_REPORTS)
+    case.command(m.OP_FLUSH, tag=0x11, context_id=2)
+    case.command(m.OP_READ_STATUS, tag=0x12)
+    return case
+
+
+# UNPACKING
+def delta_for(code, rng):
+    low = 0 if code == 0 else 1 << (8 * code)
+    return rng.randint(low, (1 << (8 * (code + 1))) - 1)
+
+
+def combos_all():
+    return [(mask, code) for mask in range(1, 16) for code in range(4)]
+
+
+def record_bytes(mask, code):
+    return 2 + code + 2 * bin(mask).count("1")
+
+
+def flit_records(slice_id, previous, position, mask, code, context_id, seed, rng):
+    # A key whose delta from the previous one needs exactly this key length and which lands in the slice.
+    while True:
+        key = (previous + delta_for(code, rng)) & m.MASK32
+        if m.place(key, context_id, seed)[0] == slice_id and m.key_length_code((key - previous) & m.MASK32) == code:
+            break
+    lanes = tuple(wide_bf16(rng, rng.randint(120, 134)) if mask >> lane & 1 else None for lane in range(m.LANES))
+    return m.FlitRecord(context_id, key, lanes)
+
+
+def unpacking_flits(slice_id, source, dest, seed, rng, coverage, flit_count):
+    body = m.FLIT_BODY_BITS // 8
+    combos = [(mask, code) for mask in range(1, 16) for code in range(4)]
+    flits = []
+    for number in range(flit_count):
+        records = []
+        position = 0
+        previous = 0
+        limit = rng.choice((15, 15, 15, rng.randint(1, 15)))
+        while len(records) < limit:
+            fitting = [combo for combo in combos if position + record_bytes(*combo) <= body]
+            if not fitting:
+                break
+            open_combos = [combo for combo in fitting if (position, combo) not in coverage]
+            mask, code = rng.choice(open_combos or fitting)
+            coverage.add((position, (mask, code)))
+            record = flit_records(slice_id, previous, position, mask, code, rng.randrange(2), seed, rng)
+            records.append(record)
+            position += record_bytes(mask, code)
+            previous = record.key
+        flits.append(m.Flit(dest, source, slice_id, number == flit_count - 1, records))
+    return flits
+
+
+def full_short_flit(slice_id, source, dest, seed, rng, last):
+    records = []
+    previous = 0
+    for _ in range(m.MAX_FLIT_RECORDS):
+        record = flit_records(slice_id, previous, 0, 1 << rng.randrange(m.LANES), 0, 0, seed, rng)
+        records.append(record)
+        previous = record.key
+    return m.Flit(dest, source, slice_id, last, records)
+
+
+def make_unpacking():
+    case = Case("unpacking", 1010)
+    rng = case.rng
+    local = 0x33
+    seed = 0x0BADCAFE
+    case.command(m.OP_SET_RANK, tag=0x01, rank=local)
+    case.command(m.OP_SET_SEED, tag=0x02, seed=seed)
+    case.command(m.OP_SET_MAP, tag=0x03, context_id=0, enable=1, table_id=0x90)
+    case.command(m.OP_SET_MAP, tag=0x04, context_id=1, enable=1, table_id=0x91)
+
+    # every start byte with every mask and key length, slice 0
+    coverage = set()
+    streams = []
+    body = m.FLIT_BODY_BITS // 8
+    wanted = {(position, (mask, code)) for position in range(body) for mask in range(1, 16) for code in range(4)
+              if position + record_bytes(mask, code) <= body}
+    wanted -= {(position, combo) for position in (1, 2, 3) for combo in combos_all()}
+    while not wanted <= coverage:
+        assert len(streams) < 200, f"unpacking misses {len(wanted - coverage)} start, mask and length combinations"
+        streams.append(unpacking_flits(0, 0x41 + len(streams) % 3, local, seed, rng, coverage, 12))
+
+    # last-of-run flits exactly full or empty, each followed at once by the next run's flit of the same slice
+    tail = []
+    for number in range(6):
+        full = full_short_flit(0, 0x44, local, seed, rng, True)
+        assert sum(m.record_width(r, p) for r, p in zip(full.records, [0] + [x.key for x in full.records])) == m.FLIT_BODY_BITS
+        if number % 2:
+            tail.append(m.Flit(local, 0x44, 0, False, full.records))
+            tail.append(m.Flit(local, 0x44, 0, True, []))
+        else:
+            tail.append(full)
+    for slice_id in range(1, m.NUM_SLICES):
+        streams.append(unpacking_flits(slice_id, 0x45, local, seed, rng, set(), 2))
+
+    # sources keep their flit order per slice; the run ends of one source go back to back
+    words = merge_sequences(streams, rng)
+    for flit in words:
+        case.net([flit])
+    case.net(tail, gap_limit=0)
+
+    case.command(m.OP_FLUSH, tag=0x10, context_id=0, gap=HOLD_FOR_REPORTS)
+    case.command(m.OP_FLUSH, tag=0x11, context_id=1)
+    case.command(m.OP_READ_STATUS, tag=0x12)
+    return case
+
+
+# FLUSHES
+def make_flushes():
+    case = Case("flushes", 1111)
+    rng = case.rng
+    local = 0x05
+    source = 0x06
+    case.command(m.OP_SET_RANK, tag=0x01, rank=local)
+    case.command(m.OP_SET_MAP, tag=0x02, context_id=0, enable=1, table_id=0xA0)
+    case.command(m.OP_SET_MAP, tag=0x03, context_id=1, enable=1, table_id=0xA1)
+    case.command(m.OP_FLUSH, tag=0x04, context_id=3)
+
+    # slice 0: context 0 alone at index 0, context 1 everywhere else; slice 1: context 0 alone at index 255
+    placed = {0: [(0, 0)] + [(1, index) for index in range(1, m.TABLE_ENTRIES)], 1: [(0, 255)], 2: [(0, 0), (0, 255)]}
+    keys = {}
+    for slice_id, spots in placed.items():
+        for context_id, index in spots:
+            keys[(slice_id, context_id, index)] = key_at(slice_id, index, context_id, 0, rng)
+
+    def send(rounds, first_gap):
+        streams = []
+        for slice_id in placed:
+            packer = m.Packer(slice_id)
+            flits = []
+            records = []
+            for _ in range(rounds):
+                spots = list(placed[slice_id])
+                rng.shuffle(spots)
+                for context_id, index in spots:
+                    records.append(m.FlitRecord(context_id, keys[(slice_id, context_id, index)], one_lane_record(rng)))
+            for record in records:
+                flits += packer.add_record(record, local, source)
+            flits.append(packer.end_run(local, source))
+            streams.append(flits)
+        flits = merge_sequences(streams, rng)
+        case.net(flits[:1], first_gap=first_gap)
+        case.net(flits[1:])
+
+    send(2, NET_START_GAP)
+    case.command(m.OP_FLUSH, tag=0x05, context_id=0, gap=HOLD_FOR_REPORTS)
+    case.command(m.OP_FLUSH, tag=0x06, context_id=0)
+    case.command(m.OP_READ_STATUS, tag=0x07)
+    case.command(m.OP_FLUSH, tag=0x08, context_id=1)
+    case.command(m.OP_FLUSH, tag=0x09, context_id=1)
+    case.command(m.OP_FLUSH, tag=0x0A, context_id=2)
+
+    # the same indices hit again after their drain steps start new entries
+    send(1, 0xC00)
+    case.command(m.OP_FLUSH, tag=0x0B, context_id=1, gap=HOLD_FOR_REPORTS)
+    case.command(m.OP_FLUSH, tag=0x0C, context_id=0)
+    case.command(m.OP_READ_STATUS, tag=0x0D)
+    return case
+
+
+def one_lane_record(rng):
+    lanes = [None] * m.LANES
+    lanes[rng.randrange(m.LANES)] = wide_bf16(rng, rng.randint(124, 130))
+    if rng.random() < 0.5:
+        lanes[2] = wide_bf16(rng, rng.randint(124, 130))
+    return tuple(lanes)
+
+
+# STATUS TIMING
+def make_status_timing():
+    case = Case("status_timing", 1212)
+    rng = case.rng
+    case.command(m.OP_SET_RANK, tag=0x01, rank=0x0C)
+    case.command(m.OP_SET_MAP, tag=0x02, context_id=0, enable=1, table_id=0xB0)
+    case.command(m.OP_SET_MAP, tag=0x03, context_id=1, enable=1, table_id=0xB1)
+
+    def beats(records, dest, last):
+        for start in range(0, len(records), m.HOST_RECORDS_PER_BEAT):
+            beat = records[start:start + m.HOST_RECORDS_PER_BEAT]
+            beat[0].dest = dest
+            end = last and start + m.HOST_RECORDS_PER_BEAT >= len(records)
+            case.beat(m.record_beat(beat), end, False)
+
+    tag = 0x10
+    for round_number in range(6):
+        index_keys = [key_at(0, rng.randrange(m.TABLE_ENTRIES), 0, 0, rng) for _ in range(3)]
+        # context 0 keeps slice 0 busy with hits on a few indices; context 1 comes last
+        busy = [m.HostRecord(rng.choice(index_keys), small_integer_values(rng), 0xB0) for _ in range(4 * rng.randint(2, 8))]
+        late = [m.HostRecord(key_at(0, rng.randrange(m.TABLE_ENTRIES), 1, 0, rng), small_integer_values(rng), 0xB1)
+                for _ in range(rng.randint(1, 4))]
+        for record in late:
+            record.values = tuple(value if value & 0x7FFF else bf(1.0) for value in record.values)
+        dest = rng.randint(1, 0x20)
+        beats(busy + late, dest, False)
+        case.command(m.OP_SET_MAP, tag=tag, context_id=1, enable=1, table_id=0xC1)
+        case.command(m.OP_READ_STATUS, tag=tag + 1, gap=40)
+        beats([m.HostRecord(rng.choice(index_keys), small_integer_values(rng), 0xB0) for _ in range(4)], dest, True)
+        case.command(m.OP_SET_MAP, tag=tag + 2, context_id=1, enable=1, table_id=0xB1 + (round_number % 2))
+        case.command(m.OP_SET_SEED, tag=tag + 3, seed=0)
+        case.command(m.OP_READ_STATUS, tag=tag + 4)
+        if round_number % 2 == 1:
+            case.command(m.OP_SET_MAP, tag=tag + 5, context_id=1, enable=1, table_id=0xB1)
+        tag += 8
+    return case
+
+
+CASES = (make_basic, make_evictions, make_packing, make_receive, make_loopback, make_config, make_arithmetic, make_short_runs,
+         make_random_sums, make_unpacking, make_flushes, make_status_timing)
 
 
 def build_all():

@@ -10,12 +10,13 @@ module lingcod_cxe_tb;
   localparam int REF_RESET_MIN = 2;              // minimum ref_rst_n length, reference cycles
   localparam int ENG_RESET_MIN = 2;              // minimum eng_rst_n length, engine edges after the gate opens
   localparam int CASE_DEPTH = 16384;
-  localparam int NUM_CASES = 8;
+  localparam int NUM_CASES = 12;
   localparam logic [7:0] TABLE_BASE = 8'h40;     // table ID of context c is TABLE_BASE + c
 
   // Case folders written by the reference model. A case whose name starts with loopback runs with net_out looped to net_in.
   string case_names [NUM_CASES] = '{
-    "basic", "evictions", "packing", "receive", "loopback", "config", "arithmetic", "short_runs"
+    "basic", "evictions", "packing", "receive", "loopback", "config", "arithmetic", "short_runs",
+    "random_sums", "unpacking", "flushes", "status_timing"
   };
 
   // CLOCKS AND PORTS
@@ -1810,10 +1811,10 @@ module lingcod_cxe_tb;
     flush_contexts(4'b0010, 8000);
     settle(4000, "final flush");
 
-    // drained entries re-hit at record spacings of 2, 4 and 6 cycles
+    // drained entries re-hit at record spacings of 2, 4 and 6 cycles, on slice 0 and another slice
     for (int spacing = 2; spacing <= 6; spacing += 2) begin
       records.delete();
-      records.push_back(net_record(3'($urandom_range(7)), 2'd1, cfg_seed, 0));
+      records.push_back(net_record(3'((spacing == 4) ? $urandom_range(1, 7) : 0), 2'd1, cfg_seed, 0));
       fork
         begin
           for (int i = 0; i < 1800 / spacing; i++) begin
@@ -1827,6 +1828,12 @@ module lingcod_cxe_tb;
           for (int k = 0; k < 3; k++) begin
             wait_edges(20 + 13 * k + spacing);
             flush_contexts(4'b0010, 8000);
+          end
+
+          // Flushes of context 0 pass the context 1 entry without removing it, while its hits keep arriving.
+          for (int k = 0; k < 4; k++) begin
+            wait_edges(7 + 5 * k);
+            flush_contexts(4'b0001, 8000);
           end
         end
       join

@@ -3,9 +3,12 @@ module cxe_branch #(
   parameter int SLICES = 3,
   parameter bit FLIT_OUT_WESTWARD = 1'b0,  // flit-out flows toward the branch's first slice
   parameter int FLIT_IN_STAGES = 0,        // flit-in lane registers between the steering and the taps
-  parameter int UP_DEPTH = 1,              // upstream register per tap, credit-linked
-  parameter int FLIT_SINK_DEPTH = 3,
-  parameter int ROW_SINK_DEPTH = 2,
+  parameter int ROW_STAGES = 0,            // row lane registers between the row taps and host-out
+  parameter bit ROW_FAR_REGISTER = 1'b0,   // registers at both ends of the far row tap's hop
+  parameter int UP_DEPTH = 1,              // upstream register per flit tap, credit-linked
+  parameter int FLIT_SINK_DEPTH = 5,
+  parameter int ROW_SINK_DEPTH = 4,
+  localparam int ROW_UP_DEPTH = ROW_FAR_REGISTER ? 2 : 1,  // covers the far row tap's credit loop
   localparam int ROW_LANES = SLICES - 1,
   localparam int ROW_ITEM_BITS = cxe_pkg::ROW_LANE_BITS - 1,
   localparam int HALF_BITS = cxe_pkg::HALF_FLIT_BITS
@@ -59,7 +62,8 @@ module cxe_branch #(
       .PAIRED(1'b1),
       .LOCAL_DEPTH(cxe_pkg::TAP_FLIT_CREDITS),
       .UP_DEPTH(UP_DEPTH),
-      .DOWN_CREDITS((position == SLICES - 1) ? FLIT_SINK_DEPTH : UP_DEPTH)
+      .DOWN_CREDITS((position == SLICES - 1) ? FLIT_SINK_DEPTH : UP_DEPTH),
+      .DOWN_REGISTER(position == SLICES - 1)
     ) u_tap (
       .clk(clk),
       .rst_n(rst_n),
@@ -119,6 +123,9 @@ module cxe_branch #(
     assign row_item[index] = row_data[index][ROW_ITEM_BITS-1:0];
   end
 
+  logic [ROW_LANES-1:0] tap_row_valid;
+  logic [ROW_LANES-1:0][ROW_ITEM_BITS-1:0] tap_row_data;
+  logic [ROW_LANES-1:0] tap_row_credit;
   logic far_row_valid;
   logic [ROW_ITEM_BITS-1:0] far_row_data;
   logic far_row_credit;
@@ -128,8 +135,9 @@ module cxe_branch #(
     .UP_WEIGHT(0),
     .PAIRED(1'b0),
     .LOCAL_DEPTH(cxe_pkg::TAP_ROW_CREDITS),
-    .UP_DEPTH(UP_DEPTH),
-    .DOWN_CREDITS(UP_DEPTH)
+    .UP_DEPTH(ROW_UP_DEPTH),
+    .DOWN_CREDITS(ROW_UP_DEPTH),
+    .DOWN_REGISTER(ROW_FAR_REGISTER)
   ) u_row_far_tap (
     .clk(clk),
     .rst_n(rst_n),
@@ -150,8 +158,10 @@ module cxe_branch #(
     .UP_WEIGHT(1),
     .PAIRED(1'b0),
     .LOCAL_DEPTH(cxe_pkg::TAP_ROW_CREDITS),
-    .UP_DEPTH(UP_DEPTH),
-    .DOWN_CREDITS(ROW_SINK_DEPTH)
+    .UP_DEPTH(ROW_UP_DEPTH),
+    .DOWN_CREDITS(ROW_SINK_DEPTH),
+    .DOWN_REGISTER(1'b1),
+    .UP_CREDIT_REGISTER(ROW_FAR_REGISTER)
   ) u_row_near_tap (
     .clk(clk),
     .rst_n(rst_n),
@@ -162,9 +172,9 @@ module cxe_branch #(
     .up_valid(far_row_valid),
     .up_data(far_row_data),
     .up_credit(far_row_credit),
-    .down_valid(row_lane_valid[0]),
-    .down_data(row_lane_data[0]),
-    .down_credit_count({1'b0, row_lane_credit[0]})
+    .down_valid(tap_row_valid[0]),
+    .down_data(tap_row_data[0]),
+    .down_credit_count({1'b0, tap_row_credit[0]})
   );
 
   if (SLICES == 3) begin : g_middle_row
@@ -173,8 +183,9 @@ module cxe_branch #(
       .UP_WEIGHT(0),
       .PAIRED(1'b0),
       .LOCAL_DEPTH(cxe_pkg::TAP_ROW_CREDITS),
-      .UP_DEPTH(UP_DEPTH),
-      .DOWN_CREDITS(ROW_SINK_DEPTH)
+      .UP_DEPTH(ROW_UP_DEPTH),
+      .DOWN_CREDITS(ROW_SINK_DEPTH),
+      .DOWN_REGISTER(1'b1)
     ) u_row_middle_tap (
       .clk(clk),
       .rst_n(rst_n),
@@ -185,10 +196,42 @@ module cxe_branch #(
       .up_valid(1'b0),
       .up_data('0),
       .up_credit(),
-      .down_valid(row_lane_valid[1]),
-      .down_data(row_lane_data[1]),
-      .down_credit_count({1'b0, row_lane_credit[1]})
+      .down_valid(tap_row_valid[1]),
+      .down_data(tap_row_data[1]),
+      .down_credit_count({1'b0, tap_row_credit[1]})
     );
+  end
+
+  // ROW LANE REGISTERS
+  // Credits run back through as many registers as the rows run forward, so the sink depth covers both.
+  for (genvar lane = 0; lane < ROW_LANES; lane++) begin : g_row_lane
+    logic [ROW_STAGES:0] lane_valid;
+    logic [ROW_STAGES:0][ROW_ITEM_BITS-1:0] lane_data;
+    logic [ROW_STAGES:0] lane_credit;
+
+    assign lane_valid[0] = tap_row_valid[lane];
+    assign lane_data[0] = tap_row_data[lane];
+    assign tap_row_credit[lane] = lane_credit[0];
+
+    for (genvar stage = 0; stage < ROW_STAGES; stage++) begin : g_stage
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_valid[stage+1] <= 1'b0;
+          lane_credit[stage] <= 1'b0;
+        end else begin
+          lane_valid[stage+1] <= lane_valid[stage];
+          lane_credit[stage] <= lane_credit[stage+1];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        lane_data[stage+1] <= lane_data[stage];
+      end
+    end
+
+    assign row_lane_valid[lane] = lane_valid[ROW_STAGES];
+    assign row_lane_data[lane] = lane_data[ROW_STAGES];
+    assign lane_credit[ROW_STAGES] = row_lane_credit[lane];
   end
 
 endmodule

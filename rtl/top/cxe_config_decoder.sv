@@ -97,8 +97,10 @@ module cxe_config_decoder #(
   logic [SETTLE_BITS-1:0] settle_count;
   logic settled;
 
+  // A run end restarts the count: its marker leaves the staging queue a cycle or two before queue_quiet falls,
+  // and send_idle seen in that window is from before the run end.
   always_ff @(posedge clk) begin
-    if (!rst_n || (queue_quiet != '1)) begin
+    if (!rst_n || (queue_quiet != '1) || run_end_written) begin
       settle_count <= '0;
     end else if (!settled) begin
       settle_count <= settle_count + 1'b1;

@@ -1,6 +1,6 @@
 // Host-in hub that maps, hashes and stages records for the eight slices.
 module cxe_host_hub #(
-  parameter logic [cxe_pkg::NUM_SLICES-1:0] RECORD_PORT_REGISTER = '0,  // slices whose record port has a wire register
+  parameter logic [cxe_pkg::NUM_SLICES-1:0] RECORD_PORT_REGISTER = '0,  // slices whose record port has a lane register
   localparam int SLICES = cxe_pkg::NUM_SLICES,
   localparam int SLOTS = cxe_pkg::HOST_RECORDS_PER_BEAT,
   localparam int DATA_BITS = cxe_pkg::HOST_DATA_BITS,
@@ -305,17 +305,12 @@ module cxe_host_hub #(
 
   // LATENCY CHECK
   // A beat that waited nowhere is written two edges after its acceptance. A record written into an empty
-  // queue with a credit must leave in the next cycle, and the slice port register adds the third edge.
-  // A wire register on a record port adds one more, which the 12-cycle merge budget still holds.
-  logic [SLICES-1:0] latency_probe;
-
+  // queue with a credit must go to the port register at that edge, and the slice port register adds the
+  // third. A lane register on a record port adds one more, which the 12-cycle merge budget still holds.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latency_probe <= '0;
-    end else begin
+    if (rst_n) begin
       for (int k = 0; k < SLICES; k++) begin
-        latency_probe[k] <= write_records && stage1_fresh && (slice_mask[k] != '0) && queue_ready[k];
-        if (latency_probe[k]) begin
+        if (write_records && stage1_fresh && (slice_mask[k] != '0) && queue_ready[k]) begin
           assert (queue_sending[k]);
         end
       end

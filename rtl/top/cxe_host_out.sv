@@ -1,6 +1,8 @@
 // Host-out packer that fills beats of three row slots and inserts status beats.
 module cxe_host_out #(
-  parameter int SINK_DEPTH = 2,
+  parameter int SINK_DEPTH = 4,
+  parameter int FAR_SINK_DEPTH = 6,             // sinks of lanes with a lane register
+  parameter logic [4:0] FAR_LANES = 5'b10000,
   localparam int LANES = 5,
   localparam int ITEM_BITS = cxe_pkg::ROW_LANE_BITS - 1,
   localparam int DATA_BITS = cxe_pkg::HOST_DATA_BITS,
@@ -29,17 +31,19 @@ module cxe_host_out #(
   import cxe_pkg::*;
 
   // LANE SINKS
-  localparam int COUNT_BITS = $clog2(SINK_DEPTH + 1);
   logic [LANES-1:0][ITEM_BITS-1:0] head;
-  logic [LANES-1:0][COUNT_BITS-1:0] count;
+  logic [LANES-1:0] filled;
   logic [LANES-1:0] has_row;
   logic [LANES-1:0] has_marker;
   logic [LANES-1:0] pop;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sink
+    localparam int DEPTH = FAR_LANES[lane] ? FAR_SINK_DEPTH : SINK_DEPTH;
+    logic [$clog2(DEPTH + 1)-1:0] count;
+
     cxe_lane_fifo #(
       .WIDTH(ITEM_BITS),
-      .DEPTH(SINK_DEPTH)
+      .DEPTH(DEPTH)
     ) u_sink (
       .clk(clk),
       .rst_n(rst_n),
@@ -49,14 +53,22 @@ module cxe_host_out #(
       .pop_count({1'b0, pop[lane]}),
       .head(head[lane]),
       .second(),
-      .count(count[lane])
+      .count(count)
     );
 
-    assign has_marker[lane] = (count[lane] != '0) && (head[lane][ROW_BITS +: 2] == ROW_FLUSH_DONE);
-    assign has_row[lane] = (count[lane] != '0) && !has_marker[lane];
+    assign filled[lane] = (count != '0);
+    assign has_marker[lane] = filled[lane] && (head[lane][ROW_BITS +: 2] == ROW_FLUSH_DONE);
+    assign has_row[lane] = filled[lane] && !has_marker[lane];
   end
 
-  assign lane_credit = pop;
+  // The credits cross the spine, so they leave from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_credit <= '0;
+    end else begin
+      lane_credit <= pop;
+    end
+  end
 
   // FLUSH-DONE MARKERS
   // Markers leave their sink as soon as they reach the head and are only counted.

@@ -5,7 +5,9 @@ module cxe_merge_tap #(
   parameter bit PAIRED = 1'b1,      // items move as pairs (flit halves)
   parameter int LOCAL_DEPTH = 4,
   parameter int UP_DEPTH = 2,
-  parameter int DOWN_CREDITS = 2
+  parameter int DOWN_CREDITS = 2,
+  parameter bit DOWN_REGISTER = 1'b0,      // register the lane output for a long hop
+  parameter bit UP_CREDIT_REGISTER = 1'b0  // register the upstream credit for a long hop
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -126,9 +128,40 @@ module cxe_merge_tap #(
     end
   end
 
-  assign down_valid = send;
-  assign down_data = choose_up ? up_head : local_head;
-  assign up_credit = send && choose_up;
+  // LANE OUTPUT
+  logic [WIDTH-1:0] send_data;
+
+  assign send_data = choose_up ? up_head : local_head;
+
+  if (DOWN_REGISTER) begin : g_down_register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        down_valid <= 1'b0;
+      end else begin
+        down_valid <= send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      down_data <= send_data;
+    end
+  end else begin : g_down_direct
+    assign down_valid = send;
+    assign down_data = send_data;
+  end
+
+  // UPSTREAM CREDIT
+  if (UP_CREDIT_REGISTER) begin : g_up_credit_register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        up_credit <= 1'b0;
+      end else begin
+        up_credit <= send && choose_up;
+      end
+    end
+  end else begin : g_up_credit_direct
+    assign up_credit = send && choose_up;
+  end
 
   // SLICE CREDIT
   always_ff @(posedge clk) begin

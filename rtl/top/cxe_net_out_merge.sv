@@ -1,6 +1,6 @@
 // Net-out merge that joins the three flit-out lanes into whole flits.
 module cxe_net_out_merge #(
-  parameter int SINK_DEPTH = 3,
+  parameter int SINK_DEPTH = 5,
   localparam int LANES = 3,
   localparam int HALF_BITS = cxe_pkg::HALF_FLIT_BITS
 ) (
@@ -43,7 +43,17 @@ module cxe_net_out_merge #(
     );
 
     assign flit_ready[lane] = (sink_count[lane] >= COUNT_BITS'(2));
-    assign lane_credit[lane] = {grant[lane], 1'b0};
+  end
+
+  // The credits go back to the branch taps from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_credit <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_credit[lane] <= {grant[lane], 1'b0};
+      end
+    end
   end
 
   // ARBITRATION

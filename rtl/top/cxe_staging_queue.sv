@@ -1,6 +1,6 @@
 // Per-slice staging queue that feeds one slice's record port under credit control.
 module cxe_staging_queue #(
-  parameter int PORT_STAGES = 0,  // record port registers between the hub and the slice
+  parameter int PORT_STAGES = 0,  // lane registers between the port register and the slice
   localparam int DEPTH = cxe_pkg::STAGING_QUEUE_DEPTH,
   localparam int SLOTS = cxe_pkg::HOST_RECORDS_PER_BEAT,
   localparam int ITEM_BITS = cxe_pkg::RECORD_PORT_BITS,
@@ -28,15 +28,29 @@ module cxe_staging_queue #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0] count;
   logic [CREDIT_BITS-1:0] credits;
+  logic [SLOTS-1:0] first_write;
+  logic [SLOTS-1:0] queue_mask;
   logic [SLOTS-1:0][POINTER_BITS-1:0] slot_position;
   logic [POINTER_BITS:0] write_count;
+  logic bypass;
+  logic queue_sending;
+  logic credit_in;
+
+  // BYPASS
+  // A record written into an empty queue with a credit goes straight to the port register, so the port
+  // register adds no cycle to the merge latency.
+  assign queue_sending = (count != '0) && (credits != '0);
+  assign bypass = (count == '0) && (credits != '0) && (write_mask != '0);
+  assign sending = queue_sending || bypass;
+  assign first_write = write_mask & (~write_mask + 1'b1);
+  assign queue_mask = bypass ? (write_mask & ~first_write) : write_mask;
 
   // SLOT POSITIONS
   always_comb begin
     write_count = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_position[slot] = write_pointer + write_count[POINTER_BITS-1:0];
-      write_count = write_count + (POINTER_BITS + 1)'(write_mask[slot]);
+      write_count = write_count + (POINTER_BITS + 1)'(queue_mask[slot]);
     end
   end
 
@@ -50,7 +64,7 @@ module cxe_staging_queue #(
     always_comb begin
       entry_data = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        select[slot] = write_mask[slot] && (slot_position[slot] == POINTER_BITS'(entry));
+        select[slot] = queue_mask[slot] && (slot_position[slot] == POINTER_BITS'(entry));
         entry_data = entry_data | ({ITEM_BITS{select[slot]}} & write_data[slot]);
       end
     end
@@ -70,8 +84,6 @@ module cxe_staging_queue #(
   end
 
   // POINTERS AND CREDITS
-  assign sending = (count != '0) && (credits != '0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -79,10 +91,10 @@ module cxe_staging_queue #(
       count <= '0;
       credits <= CREDIT_BITS'(cxe_pkg::SLICE_RECORD_CREDITS);
     end else begin
-      read_pointer <= read_pointer + POINTER_BITS'(sending);
+      read_pointer <= read_pointer + POINTER_BITS'(queue_sending);
       write_pointer <= write_pointer + write_count[POINTER_BITS-1:0];
-      count <= count + write_count - (POINTER_BITS + 1)'(sending);
-      credits <= credits - CREDIT_BITS'(sending) + CREDIT_BITS'(record_credit);
+      count <= count + write_count - (POINTER_BITS + 1)'(queue_sending);
+      credits <= credits - CREDIT_BITS'(sending) + CREDIT_BITS'(credit_in);
     end
   end
 
@@ -90,19 +102,56 @@ module cxe_staging_queue #(
   assign idle = (count == '0) && (credits == CREDIT_BITS'(cxe_pkg::SLICE_RECORD_CREDITS));
   assign ready_to_send = (count == '0) && (credits != '0);
 
-  // RECORD PORT
+  // PORT REGISTER
+  logic [ITEM_BITS-1:0] bypass_data;
+  logic port_clk;
+  logic port_valid;
+  logic [ITEM_BITS-1:0] port_data;
+
+  always_comb begin
+    bypass_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bypass_data = bypass_data | ({ITEM_BITS{first_write[slot]}} & write_data[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= sending;
+    end
+  end
+
+  cxe_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(sending),
+    .test_enable(test_mode),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= bypass ? bypass_data : entries[read_pointer];
+  end
+
+  // RECORD PORT LANE REGISTERS
+  // Credits come back through as many registers as the records go out.
   logic [PORT_STAGES:0] stage_valid;
   logic [PORT_STAGES:0][ITEM_BITS-1:0] stage_data;
+  logic [PORT_STAGES:0] stage_credit;
 
-  assign stage_valid[0] = sending;
-  assign stage_data[0] = entries[read_pointer];
+  assign stage_valid[0] = port_valid;
+  assign stage_data[0] = port_data;
+  assign credit_in = stage_credit[0];
 
   for (genvar stage = 0; stage < PORT_STAGES; stage++) begin : g_port_stage
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage_valid[stage+1] <= 1'b0;
+        stage_credit[stage] <= 1'b0;
       end else begin
         stage_valid[stage+1] <= stage_valid[stage];
+        stage_credit[stage] <= stage_credit[stage+1];
       end
     end
 
@@ -113,5 +162,6 @@ module cxe_staging_queue #(
 
   assign record_valid = stage_valid[PORT_STAGES];
   assign record_data = stage_data[PORT_STAGES];
+  assign stage_credit[PORT_STAGES] = record_credit;
 
 endmodule

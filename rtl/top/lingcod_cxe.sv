@@ -2,10 +2,11 @@
 module lingcod_cxe
   import cxe_pkg::*;
 #(
-  parameter logic [NUM_SLICES-1:0] RECORD_PORT_REGISTER = '0,  // slices whose record port has a wire register
-  parameter int FLIT_IN_STAGES_NORTH_WEST = 0,
-  parameter int FLIT_IN_STAGES_SOUTH_WEST = 0,
-  parameter int FLIT_IN_STAGES_SOUTH_EAST = 0
+  parameter logic [NUM_SLICES-1:0] RECORD_PORT_REGISTER = 8'b1100_0000,  // slices whose record port has a lane register
+  parameter int FLIT_IN_STAGES_NORTH_WEST = 1,
+  parameter int FLIT_IN_STAGES_SOUTH_WEST = 1,
+  parameter int FLIT_IN_STAGES_SOUTH_EAST = 1,
+  parameter int ROW_STAGES_SOUTH_EAST = 1
 ) (
   input  logic ref_clk,
   input  logic test_clk,
@@ -41,6 +42,12 @@ module lingcod_cxe
 );
 
   localparam int TOP_CHAINS = TOP_SCAN_PORTS - NUM_SLICES * SLICE_SCAN_PORTS;
+
+  // Each sink covers its lane's credit loop: the tap and sink registers, the credit register and two
+  // registers for every lane stage. The flit sinks hold five halves because a flit leaves only whole.
+  localparam int FLIT_SINK_DEPTH = 5;
+  localparam int ROW_SINK_DEPTH = 4;
+  localparam int FAR_ROW_SINK_DEPTH = ROW_SINK_DEPTH + 2 * ROW_STAGES_SOUTH_EAST;
 
   // CLOCKS AND RESET
   logic clk_eng;
@@ -155,6 +162,21 @@ module lingcod_cxe
     .status_taken(status_taken)
   );
 
+  // SOUTH-EAST SETTINGS REGISTER
+  // Rank and seed change only while the engine is idle, so a cycle of delay on the long way east is harmless.
+  logic [RANK_BITS-1:0] east_local_rank;
+  logic [KEY_BITS-1:0] east_hash_seed;
+
+  always_ff @(posedge clk_eng) begin
+    if (!rst_n) begin
+      east_local_rank <= '0;
+      east_hash_seed <= '0;
+    end else begin
+      east_local_rank <= local_rank;
+      east_hash_seed <= hash_seed;
+    end
+  end
+
   // SLICES
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_slice
     cxe_slice u_slice (
@@ -165,8 +187,8 @@ module lingcod_cxe
       .scan_in(scan_in[TOP_CHAINS + k*SLICE_SCAN_PORTS +: SLICE_SCAN_PORTS]),
       .scan_out(slice_scan_out[k]),
       .slice_id(SLICE_BITS'(k)),
-      .local_rank(local_rank),
-      .hash_seed(hash_seed),
+      .local_rank((k >= 6) ? east_local_rank : local_rank),
+      .hash_seed((k >= 6) ? east_hash_seed : hash_seed),
       .record_valid(record_valid[k]),
       .record_data(record_data[k]),
       .record_credit(record_credit[k]),
@@ -204,7 +226,11 @@ module lingcod_cxe
   cxe_branch #(
     .SLICES(3),
     .FLIT_OUT_WESTWARD(1'b0),
-    .FLIT_IN_STAGES(FLIT_IN_STAGES_NORTH_WEST)
+    .FLIT_IN_STAGES(FLIT_IN_STAGES_NORTH_WEST),
+    .ROW_STAGES(0),
+    .ROW_FAR_REGISTER(1'b1),
+    .FLIT_SINK_DEPTH(FLIT_SINK_DEPTH),
+    .ROW_SINK_DEPTH(ROW_SINK_DEPTH)
   ) u_branch_north_west (
     .clk(clk_eng),
     .rst_n(rst_n),
@@ -231,7 +257,11 @@ module lingcod_cxe
   cxe_branch #(
     .SLICES(3),
     .FLIT_OUT_WESTWARD(1'b0),
-    .FLIT_IN_STAGES(FLIT_IN_STAGES_SOUTH_WEST)
+    .FLIT_IN_STAGES(FLIT_IN_STAGES_SOUTH_WEST),
+    .ROW_STAGES(0),
+    .ROW_FAR_REGISTER(1'b1),
+    .FLIT_SINK_DEPTH(FLIT_SINK_DEPTH),
+    .ROW_SINK_DEPTH(ROW_SINK_DEPTH)
   ) u_branch_south_west (
     .clk(clk_eng),
     .rst_n(rst_n),
@@ -258,7 +288,11 @@ module lingcod_cxe
   cxe_branch #(
     .SLICES(2),
     .FLIT_OUT_WESTWARD(1'b1),
-    .FLIT_IN_STAGES(FLIT_IN_STAGES_SOUTH_EAST)
+    .FLIT_IN_STAGES(FLIT_IN_STAGES_SOUTH_EAST),
+    .ROW_STAGES(ROW_STAGES_SOUTH_EAST),
+    .ROW_FAR_REGISTER(1'b0),
+    .FLIT_SINK_DEPTH(FLIT_SINK_DEPTH),
+    .ROW_SINK_DEPTH(FAR_ROW_SINK_DEPTH)
   ) u_branch_south_east (
     .clk(clk_eng),
     .rst_n(rst_n),
@@ -286,7 +320,9 @@ module lingcod_cxe
   logic net_out_valid_register;
   logic net_in_ready_register;
 
-  cxe_net_out_merge u_net_out_merge (
+  cxe_net_out_merge #(
+    .SINK_DEPTH(FLIT_SINK_DEPTH)
+  ) u_net_out_merge (
     .clk(clk_eng),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -314,7 +350,11 @@ module lingcod_cxe
   // HOST-OUT
   logic host_out_valid_register;
 
-  cxe_host_out u_host_out (
+  cxe_host_out #(
+    .SINK_DEPTH(ROW_SINK_DEPTH),
+    .FAR_SINK_DEPTH(FAR_ROW_SINK_DEPTH),
+    .FAR_LANES(5'b10000)
+  ) u_host_out (
     .clk(clk_eng),
     .rst_n(rst_n),
     .test_mode(test_mode),
