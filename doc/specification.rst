@@ -203,7 +203,7 @@ A record must be merged (its W cycle) within 12 cycles of its beat being accepte
    * - total
      - 11
 
-The spare cycle is kept for a distance register on the longest record ports. The record port of slice 7 runs about 770 um from the host hub, which we expect to cross in one cycle with repeaters on M7. If the placed top shows otherwise, one register on the far record ports still meets 12.
+The staging queue drives the record port from a register, and a record written into an empty queue with a credit in hand goes straight into that register, so the queue costs no cycle of its own. The record ports of slices 6 and 7 run about 770 um from the host hub, further than one cycle of wire at the slow corner, and carry one lane register, which uses the spare cycle: their records merge in 12 cycles, the others in 11. Assertions in the host hub and in the slice check both parts of the budget in every bench run.
 
 Memories
 --------

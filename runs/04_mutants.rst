@@ -1,0 +1,18 @@
+Mutants
+=======
+
+``signoff run --only mutants`` draws 30 mutants over all modules (26 must be caught) and 20 more in control logic (14 must be caught), and runs every bench run on each.
+
+Slice, first draw
+-----------------
+
+At commit 56d3f7d the slice's mutants were 25 of 30 caught over all modules (83.3%) and 17 of 20 in control logic, in 474 s. The survivors showed what the bench never did: a carry pattern of the lane 2 adder (its values were small integers, so sums were exact but carries short), a record that starts at body byte 45 with all four lanes, a flush step on an index that holds another context's entry, and the send-busy bits while records are in the pipeline.
+
+We added four cases of the reference model (random full-range sums on both sides, records at every body byte with every mask and key length, flushes against entries of other contexts, and status reads and map writes at chosen points after a run end) and slice-0 traffic during the spaced flushes of ``config_flush``. The ``status_timing`` case failed on the Yosys reading of the RTL: a ``SET_SEED`` right after a run end was refused with send-busy bits set. The decoder could clear its drain flag from a ``send_idle`` sampled in the cycle or two before the run-end marker left its staging queue. A run end now restarts the settle count (commit c08c63b).
+
+With the new cases and the decoder fix the slice's mutants pass: 28 of 30 over all modules and 17 of 20 in control logic, in 349 s. The remaining survivors are the send-idle and send-busy terms that the decoder's own settle count covers (15, 30), the flush scan's end condition (90), the unpacker's end-of-flit pop for a last-of-run flit (96) and the send hold for a run-end marker (107); the last three look like a lost cycle with nothing wrong at the ports.
+
+Top
+---
+
+At commit cee933b the top's mutants were 22 of 30 caught (73.3%) and 17 of 20 in control logic, in 1,113 s. The survivors were the lane 3 adder's NaN test, the decoder's settle constant, a credit bit of a packer flit buffer that two credits never set, the net_in steering's younger-first choice, bit 0 of a victim sum, the BF16 zero flag with a round-up, bit 3 of the lock counter, and one bit of a merged net_out flit.
