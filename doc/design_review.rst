@@ -85,7 +85,7 @@ The plan was reviewed before any design work by readers who had no part in it an
    * - P3
      - The neighbours have no engine clock to time their side of the ports against.
      - high
-     - ``eng_clk_west`` and ``eng_clk_notch`` are gated engine clock outputs, balanced with the port registers. Their arrival against the port registers is checked by our own timing script after clock tree synthesis. Open until the tree is built.
+     - ``eng_clk_west`` and ``eng_clk_notch`` are gated engine clock outputs, and the testbench clocks its side of the ports from them. The clock tree must balance them with the port registers, and our own timing script is to check their arrival after clock tree synthesis. Open until the tree is built.
      - flat timing script after clock tree synthesis
    * - P4
      - ``eng_rst_n`` asserting asynchronously changes the handshake outputs between edges while the neighbours keep running.

@@ -655,6 +655,47 @@ def wide_values(rng, base):
     return tuple(values)
 
 
+POS_INF_BF16 = 0x7F80
+NEG_INF_BF16 = 0xFF80
+
+
+def special_groups(slice_id, context_id, table_id, used, rng):
+    # Key groups for one slice: FP32 sums that sit exactly on a BF16 tie, so the rounding
+    # depends on the lowest sum bit, and infinities and NaNs that arrive as the addend.
+    def fresh_key():
+        while True:
+            index = rng.randrange(m.TABLE_ENTRIES)
+            if (slice_id, index) not in used:
+                used.add((slice_id, index))
+                return key_at(slice_id, index, context_id, 0, rng)
+
+    def records(key, rows):
+        return [m.HostRecord(key, values, table_id) for values in rows]
+
+    near = near_vectors()[0]
+    ties = [(0x3F80, 0x3F81, 0xBF80, 0x4000), (0x3B80, 0x3B80, 0xBB80, 0x3C00)]
+    odd_ties = [(0x3F81, 0x4001, 0xC000, 0xBF83), (0x3B80, 0x3C00, 0xBC00, 0xBB80)]
+    groups = []
+
+    # ties evicted at once, so the sum leaves through the victim path
+    for rows in (ties, odd_ties):
+        key = fresh_key()
+        groups.append(records(key, rows) + records(key ^ near, [(0x0000,) * m.LANES]))
+
+    # ties left for the drain
+    groups.append(records(fresh_key(), ties[::-1]))
+
+    # infinities and NaNs as the addend, NaN payloads with a single low bit
+    finite = wide_values(rng, 127)
+    finite = tuple(value if value & 0x7FFF else 0x3F80 for value in finite)
+    groups.append(records(fresh_key(), [finite, (POS_INF_BF16, NEG_INF_BF16, POS_INF_BF16, NEG_INF_BF16), finite]))
+    groups.append(records(fresh_key(), [finite, (0x7F82, 0xFF81, 0x7F84, 0x7F82), finite]))
+    groups.append(records(fresh_key(), [finite, (0xFF82, 0x7F82, 0xFFC0, 0x7F81)]))
+    groups.append(records(fresh_key(), [(POS_INF_BF16, NEG_INF_BF16, NEG_INF_BF16, POS_INF_BF16),
+                                        (NEG_INF_BF16, NEG_INF_BF16, POS_INF_BF16, POS_INF_BF16)]))
+    return groups
+
+
 def make_random_sums():
     case = Case("random_sums", 909)
     rng = case.rng
@@ -664,13 +705,16 @@ def make_random_sums():
     for number, (context_id, table_id) in enumerate(maps.items()):
         case.command(m.OP_SET_MAP, tag=0x02 + number, context_id=context_id, enable=1, table_id=table_id)
 
-    # send side, many hits per key, most keys in slice 0
+    # send side, many hits per key, keys spread over every slice
     for dest in (0x16, 0x17):
         groups = []
         used = set()
+        for slice_id in range(m.NUM_SLICES):
+            context_id = rng.choice(tuple(maps))
+            groups += special_groups(slice_id, context_id, maps[context_id], used, rng)
         for number in range(20):
             context_id = rng.choice(tuple(maps))
-            slice_id = 0 if number < 14 else rng.randrange(1, m.NUM_SLICES)
+            slice_id = (number + dest) % m.NUM_SLICES
             while True:
                 index = rng.randrange(m.TABLE_ENTRIES)
                 if (slice_id, index) not in used:
@@ -681,19 +725,36 @@ def make_random_sums():
             groups.append([m.HostRecord(key, wide_values(rng, base), maps[context_id]) for _ in range(rng.randint(20, 40))])
         case.run(merge_sequences(groups, rng), dest=dest)
 
+    # every slice sends a NaN and an infinity in every lane
+    specials = {(flit.slice_id, lane, value & 0x7FFF) for flit in case.engine.net_out for record in flit.records
+                for lane, value in enumerate(record.lanes) if value is not None}
+    for slice_id in range(m.NUM_SLICES):
+        for lane in range(m.LANES):
+            assert {(slice_id, lane, 0x7FC0), (slice_id, lane, 0x7F80)} <= specials, (slice_id, lane)
+
     # receive side, rows in FP32
     used = set()
     streams = []
     for source in (0x21, 0x22):
         per_slice = [[] for _ in range(m.NUM_SLICES)]
         groups = []
+        for slice_id in range(m.NUM_SLICES):
+            context_id = rng.choice(tuple(maps))
+            for records in special_groups(slice_id, context_id, maps[context_id], used, rng):
+                flit_records = []
+                for record in records:
+                    lanes = tuple(None if value in (0x0000, 0x8000) else value for value in record.values)
+                    if all(value is None for value in lanes):
+                        lanes = (0x3F80, None, None, None)
+                    flit_records.append(m.FlitRecord(context_id, record.key, lanes))
+                groups.append((slice_id, flit_records))
         for number in range(12):
             context_id = rng.choice(tuple(maps))
-            slice_id = 0 if number < 9 else rng.randrange(1, m.NUM_SLICES)
+            slice_id = (number + source) % m.NUM_SLICES
             while True:
                 index = rng.randrange(m.TABLE_ENTRIES)
-                if (slice_id, index, context_id) not in used:
-                    used.add((slice_id, index, context_id))
+                if (slice_id, index) not in used:
+                    used.add((slice_id, index))
                     break
             key = key_at(slice_id, index, context_id, 0, rng)
             base = rng.randint(90, 165)
@@ -784,35 +845,53 @@ def make_unpacking():
     case = Case("unpacking", 1010)
     rng = case.rng
     local = 0x33
-    seed = 0x0BADCAFE
+    # bit 10 and the top bit of the seed move the index of every key
+    seed = 0x8BADCEFE
     case.command(m.OP_SET_RANK, tag=0x01, rank=local)
     case.command(m.OP_SET_SEED, tag=0x02, seed=seed)
     case.command(m.OP_SET_MAP, tag=0x03, context_id=0, enable=1, table_id=0x90)
     case.command(m.OP_SET_MAP, tag=0x04, context_id=1, enable=1, table_id=0x91)
 
-    # every start byte with every mask and key length, slice 0
+    # every start byte with every mask and key length, streams taken in turn by the slices;
+    # each slice also sees every mask and key length and every start byte
     coverage = set()
+    slice_coverage = [set() for _ in range(m.NUM_SLICES)]
     streams = []
     body = m.FLIT_BODY_BITS // 8
     wanted = {(position, (mask, code)) for position in range(body) for mask in range(1, 16) for code in range(4)
               if position + record_bytes(mask, code) <= body}
     wanted -= {(position, combo) for position in (1, 2, 3) for combo in combos_all()}
-    while not wanted <= coverage:
+    slice_wanted = {combo for _, combo in wanted} | {position for position, _ in wanted}
+
+    def covered():
+        return wanted <= coverage and all(slice_wanted <= seen for seen in slice_coverage)
+
+    while not covered():
         assert len(streams) < 200, f"unpacking misses {len(wanted - coverage)} start, mask and length combinations"
-        streams.append(unpacking_flits(0, 0x41 + len(streams) % 3, local, seed, rng, coverage, 12))
+        slice_id = len(streams) % m.NUM_SLICES
+        flits = unpacking_flits(slice_id, 0x41 + len(streams) % 3, local, seed, rng, coverage, 12)
+        for flit in flits:
+            position = 0
+            previous = 0
+            for record in flit.records:
+                mask = record.mask
+                code = m.key_length_code((record.key - previous) & m.MASK32)
+                slice_coverage[slice_id].update({(mask, code), position})
+                position += record_bytes(mask, code)
+                previous = record.key
+        streams.append(flits)
 
     # last-of-run flits exactly full or empty, each followed at once by the next run's flit of the same slice
     tail = []
-    for number in range(6):
-        full = full_short_flit(0, 0x44, local, seed, rng, True)
-        assert sum(m.record_width(r, p) for r, p in zip(full.records, [0] + [x.key for x in full.records])) == m.FLIT_BODY_BITS
-        if number % 2:
-            tail.append(m.Flit(local, 0x44, 0, False, full.records))
-            tail.append(m.Flit(local, 0x44, 0, True, []))
-        else:
-            tail.append(full)
-    for slice_id in range(1, m.NUM_SLICES):
-        streams.append(unpacking_flits(slice_id, 0x45, local, seed, rng, set(), 2))
+    for slice_id in (0, 6, 7):
+        for number in range(6):
+            full = full_short_flit(slice_id, 0x44, local, seed, rng, True)
+            assert sum(m.record_width(r, p) for r, p in zip(full.records, [0] + [x.key for x in full.records])) == m.FLIT_BODY_BITS
+            if number % 2:
+                tail.append(m.Flit(local, 0x44, slice_id, False, full.records))
+                tail.append(m.Flit(local, 0x44, slice_id, True, []))
+            else:
+                tail.append(full)
 
     # sources keep their flit order per slice; the run ends of one source go back to back
     words = merge_sequences(streams, rng)
@@ -838,7 +917,9 @@ def make_flushes():
     case.command(m.OP_FLUSH, tag=0x04, context_id=3)
 
     # slice 0: context 0 alone at index 0, context 1 everywhere else; slice 1: context 0 alone at index 255
-    placed = {0: [(0, 0)] + [(1, index) for index in range(1, m.TABLE_ENTRIES)], 1: [(0, 255)], 2: [(0, 0), (0, 255)]}
+    # slices 6 and 7: both contexts at the ends of the table
+    placed = {0: [(0, 0)] + [(1, index) for index in range(1, m.TABLE_ENTRIES)], 1: [(0, 255)], 2: [(0, 0), (0, 255)],
+              6: [(0, 0), (1, 1), (1, 254), (0, 255)], 7: [(1, 0), (0, 128), (1, 255)]}
     keys = {}
     for slice_id, spots in placed.items():
         for context_id, index in spots:

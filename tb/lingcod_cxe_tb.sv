@@ -8,6 +8,7 @@ module lingcod_cxe_tb;
   localparam int REF_RESET_CYCLES = 8;           // ordinary ref_rst_n length, reference cycles
   localparam int ENG_RESET_CYCLES = 16;          // ordinary eng_rst_n length, engine cycles
   localparam int REF_RESET_MIN = 2;              // minimum ref_rst_n length, reference cycles
+  localparam int CLOCK_GOOD_REF_EDGES = 54;      // reference edges from ref_rst_n release to clock good
   localparam int ENG_RESET_MIN = 2;              // minimum eng_rst_n length, engine edges after the gate opens
   localparam int CASE_DEPTH = 16384;
   localparam int NUM_CASES = 12;
@@ -1664,6 +1665,9 @@ module lingcod_cxe_tb;
     longint release_time;
     longint open_time;
     longint delay;
+    realtime last_ref_edge;
+    realtime open_lag_ns;
+    int ref_edges;
     int points;
     watchdog_ns = 200000;
     power_up(REF_RESET_CYCLES, 0);
@@ -1675,10 +1679,33 @@ module lingcod_cxe_tb;
     #0.3;
     ref_rst_n = 1'b1;
     release_time = $time;
-    @(posedge eng_clk);
+    ref_edges = 0;
+    fork
+      begin
+        fork
+          forever begin
+            @(posedge ref_clk);
+            ref_edges++;
+            last_ref_edge = $realtime;
+          end
+          @(posedge eng_clk);
+        join_any
+        disable fork;
+      end
+    join
     open_time = $time;
     delay = open_time - release_time;
-    $display("bench reset_min: engine clock starts %0d ps after ref_rst_n release", delay / 1ps);
+    $display("bench reset_min: engine clock starts %0d ps after ref_rst_n release, after reference edge %0d",
+             delay / 1ps, ref_edges);
+
+    // Reference edges to the clock-good bit: reset synchronizer 2, PLL reset delay 2, PLL lock 16,
+    // lock synchronizer 2, lock counter 31 and the clock-good register 1. The gate then opens after
+    // the two-stage synchronizer on the raw engine clock, well inside the next reference cycle.
+    open_lag_ns = $realtime - last_ref_edge;
+    if (ref_edges != CLOCK_GOOD_REF_EDGES || open_lag_ns >= period_ns) begin
+      fail($sformatf("first engine edge %0.3f ns after reference edge %0d, expected within the cycle after edge %0d",
+                     open_lag_ns, ref_edges, CLOCK_GOOD_REF_EDGES));
+    end
     wait_ready(2000, "calibration");
 
     // random start, each reset alone and both together
