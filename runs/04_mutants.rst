@@ -16,3 +16,27 @@ Top
 ---
 
 At commit cee933b the top's mutants were 22 of 30 caught (73.3%) and 17 of 20 in control logic, in 1,113 s. The survivors were the lane 3 adder's NaN test, the decoder's settle constant, a credit bit of a packer flit buffer that two credits never set, the net_in steering's younger-first choice, bit 0 of a victim sum, the BF16 zero flag with a round-up, bit 3 of the lock counter, and one bit of a merged net_out flit.
+
+The tests of commit 91db788 spread the random sums, the records at every body byte and the flushes over all eight slices, add NaNs with single low mantissa bits, ties in the lowest sum bit and infinities of opposite sign in every lane, use a seed with bits 10 and 31 set, and count exactly 54 reference edges from the reset release to the first engine edge. Each new check was seen to fail on a hand-made fault (lock counter bit 3, east seed bit 10, victim bit 0, the NaN test). The top's mutants then came to 25 of 30 over all modules (83.3%, one short of 26) and 17 of 20 in control logic, in 1,192 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - next test
+   * - 11
+     - the decoder's settle count from 5 to 1 cycles
+     - a ``SET_MAP`` in mid-run right after the first record of a context that was empty, which must be refused
+   * - 15
+     - bit 2 of a slice's flit-out credit counter, which two credits never set
+     - none; no input reaches it
+   * - 17
+     - the net_in steering's younger-first choice when the head flit's slice has no credit
+     - a flit for a blocked slice ahead of a flit for a free one on the same branch, with the free one's report timed
+   * - 21
+     - the BF16 zero flag with a round-up, which needs a subnormal FP32 sum with low bits set
+     - none; the adder writes subnormal sums as zero and new entries have zero low bits
+   * - 27
+     - one bit of the net_out merge data while no flit is selected
+     - a rule for ``net_out_data`` while ``net_out_valid`` is 0, which the interface does not state yet
