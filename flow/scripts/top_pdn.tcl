@@ -38,3 +38,18 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells cxe_pll -halo {8.0 8.0 8.0 8.0} -grid_over_boundary
 add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0 -nets {VDDPLL VSS}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PLL GROUND TIE
+# pdngen keeps the macro grid inside the PLL and the core grid outside its
+# halo, so the PLL's VSS would be left as an island. Two of its VSS M9 straps
+# (centres 7.6 and 18.8 um from the PLL's left edge) are drawn here before
+# pdngen and run up to the first core M8 VSS strap (43.49 to 45.09 um);
+# pdngen takes them in place of its own straps and puts V8 arrays at both ends.
+set pll_box [[[ord::get_db_block] findInst $pll_name] getBBox]
+set tie_wire [odb::dbSWire_create [[ord::get_db_block] findNet VSS] ROUTED]
+foreach centre {7.6 18.8} {
+  set x_low [expr {[$pll_box xMin] + [ord::microns_to_dbu [expr {$centre - 0.8}]]}]
+  odb::dbSBox_create $tie_wire [[ord::get_db_tech] findLayer M9] \
+    $x_low [expr {[$pll_box yMin] + [ord::microns_to_dbu 6.56]}] \
+    [expr {$x_low + [ord::microns_to_dbu 1.6]}] [ord::microns_to_dbu 45.09] STRIPE
+}
