@@ -146,7 +146,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.key
 	touch $@
 
 $(TOP)/place.key: FORCE | $(TOP)/floorplan.done
-	$(call stage_key,$(TOP)/floorplan.key,flow/lingcod_cxe/place.mk flow/scripts/top_pins.tcl flow/scripts/scan_stitch.tcl)
+	$(call stage_key,$(TOP)/floorplan.key,flow/lingcod_cxe/place.mk flow/scripts/top_pins.tcl flow/scripts/top_scan_stitch.tcl)
 
 $(TOP)/place.done: $(TOP)/place.key
 	$(TOP_ORFS) do-place

@@ -73,6 +73,12 @@ logged_lengths() {
   sed -n 's/.*FLW-0921\] chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' "$1"
 }
 
+# Segments of top flops ahead of a slice pin, one "chain flops slice_chain
+# balanced_length" line each.
+logged_segments() {
+  sed -n 's/.*FLW-0923\] chain \([0-9]*\): \([0-9]*\) flops ahead of .*\/scan_in\[\([0-9]*\)\], \([0-9]*\) with its chain.*/\1 \2 \3 \4/p' "$1"
+}
+
 # NETLIST
 # write_netlist NAME INPUT [BLOCK_CHAINS] writes OUT/NAME.v and OUT/NAME.chains.
 write_netlist() {
@@ -199,8 +205,10 @@ case $level in
     ;;
 
   top)
-    # The top is simulated with every slice instance as the slice netlist,
-    # and a chain through a slice is expected to have the slice chain's length.
+    # The top is simulated with every slice instance as the slice netlist.
+    # A chain through a slice is expected to hold its segment of top flops
+    # and the slice chain behind the pin, which must also add up to the
+    # length that the top was balanced for.
     [[ -z $stitch_log ]] && stitch_log=$(default_log "$design")
     [[ -z $slice_log ]] && slice_log=$(default_log "$slice_design")
     [[ -f $stitch_log ]] || fail "no stitch log for $design (give --log)"
@@ -208,6 +216,7 @@ case $level in
     write_netlist cxe_slice "$slice_design"
     logged_lengths "$slice_log" > "$out/slice_logged.txt"
     logged_lengths "$stitch_log" > "$out/top_logged.txt"
+    logged_segments "$stitch_log" > "$out/top_segments.txt"
     [[ -s $out/slice_logged.txt && -s $out/top_logged.txt ]] || fail "no chain lengths in the stitch logs"
     write_netlist lingcod_cxe "$design" "$out/cxe_slice.chains"
     name=lingcod_cxe
@@ -215,10 +224,30 @@ case $level in
     own=$(wc -l < "$out/top_logged.txt")
     slice_chains=$(wc -l < "$out/slice_logged.txt")
     awk -v own=$own -v slice_chains=$slice_chains -v chains=$chains '
-      FNR == NR { slice[$1] = $2; next }
+      FILENAME == ARGV[1] { slice[$1] = $2; next }
+      FILENAME == ARGV[2] { segment[$1] = $2; slice_chain[$1] = $3; balanced[$1] = $4; next }
       { print }
-      END { for (chain = own; chain < chains; chain++) print chain, slice[(chain - own) % slice_chains] }
-    ' "$out/slice_logged.txt" "$out/top_logged.txt" > "$out/logged.txt"
+      END {
+        for (chain = own; chain < chains; chain++) {
+          if (!(chain in segment)) {
+            print chain, slice[(chain - own) % slice_chains]
+            continue
+          }
+          if (!(slice_chain[chain] in slice)) {
+            printf "chain %d: slice chain %d is not in the slice stitch log\n", chain, slice_chain[chain] > "/dev/stderr"
+            mismatches++
+          }
+          total = segment[chain] + slice[slice_chain[chain]]
+          if (total != balanced[chain]) {
+            printf "chain %d: balanced for %d flops, but its segment and slice chain hold %d\n", chain, balanced[chain], total > "/dev/stderr"
+            mismatches++
+          }
+          print chain, total
+        }
+        exit mismatches > 0
+      }
+    ' "$out/slice_logged.txt" "$out/top_segments.txt" "$out/top_logged.txt" > "$out/logged.txt" \
+      || fail "the top's segment lengths do not match the slice's chains (SCAN_BLOCK_CHAIN_FLOPS)"
     longest=$(awk '$2 > max { max = $2 } END { print max + 0 }' "$out/logged.txt")
     simulate 1 "$chains" $((longest + 16)) "$out/lingcod_cxe.sim.v" "$out/cxe_slice.sim.v"
     echo "lingcod_cxe: $design with cxe_slice: $slice_design"

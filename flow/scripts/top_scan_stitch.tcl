@@ -1,0 +1,269 @@
+# SCAN CHAIN STITCHING
+# Flops are grouped by the clock net that they sit on (the root or one clock
+# gate's output), the groups are ordered in a serpentine of their centres over
+# horizontal bands of the placed block, and the flops of each group in a
+# serpentine of their own. The ordered list is cut into equal chains, one for
+# each scan_in port that drives nothing yet. A link between two groups
+# crosses the skew between two branches of the tree, which the hold repair
+# then pays for with delay cells: ordered by location alone, 3,286 of the
+# slice's 9,346 links needed them (8,223 hold buffers); grouped, 52 did
+# (3,227 hold buffers in all).
+# With SCAN_GROUP_TILE_UM set, groups are formed inside square tiles of that
+# size, which are visited in a serpentine of their own. The top's clock nets
+# spread over the whole die, and grouping them over all of it gave links of
+# several hundred microns (-146 ps on a link at placement, in func mode).
+# Each chain runs scan_in -> SI ... QN -> SI ... QN -> scan_out, so it
+# inverts at every flop. The constant that held each scan_out in the RTL,
+# and its port buffer, are removed.
+# At the top the other scan_in ports feed the slices. Each slice scan_in pin
+# gets a segment of top flops spliced in ahead of it, sized so that these
+# chains (segment and SCAN_BLOCK_CHAIN_FLOPS) come out as long as our own.
+# The segment is taken from the one clock net that has enough flops within
+# the smallest distance of the pin, and it ends beside the pin.
+set block [ord::get_db_block]
+set band_height [ord::microns_to_dbu 10.0]
+set tile_size 0
+if { [info exists ::env(SCAN_GROUP_TILE_UM)] && $::env(SCAN_GROUP_TILE_UM) > 0 } {
+  set tile_size [ord::microns_to_dbu $::env(SCAN_GROUP_TILE_UM)]
+}
+
+proc scan_serpentine_key { x y band_height } {
+  set band [expr { $y / $band_height }]
+  return [list $band [expr { $band % 2 ? -$x : $x }]]
+}
+
+# A chain must not end on the first stage of a two-flop synchronizer,
+# because its output there can still be metastable in functional mode.
+set first_stage_pattern {*sync.first_stage*}
+
+# SCAN FLOPS
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set clock_net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    lappend scan_flops [list $x $y $inst [expr { $clock_net eq "NULL" ? "" : [$clock_net getName] }]]
+  }
+}
+
+# SCAN PORTS
+# A port that drives nothing yet starts a chain of our own. A block's scan_in
+# pin is traced back through buffers to the port that feeds it.
+proc scan_source_port { net } {
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set own_ports {}
+for { set index 0 } { [set port [$block findBTerm "scan_in\[$index\]"]] != "NULL" } { incr index } {
+  if { [$port getNet] == "NULL" || [llength [[$port getNet] getITerms]] == 0 } {
+    lappend own_ports $index
+  }
+}
+set block_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach iterm [$inst getITerms] {
+      if { [string match {scan_in\[*\]} [[$iterm getMTerm] getName]]
+           && [regexp {^scan_in\[([0-9]+)\]$} [scan_source_port [$iterm getNet]] -> index] } {
+        lappend block_pins [list $index $iterm]
+      }
+    }
+  }
+}
+set block_pins [lsort -integer -index 0 $block_pins]
+if { [llength $own_ports] == 0 || [llength $scan_flops] == 0 } {
+  utl::error FLW 920 "nothing to stitch: [llength $own_ports] free scan_in ports, [llength $scan_flops] scan flops"
+}
+
+# SEGMENT LENGTH
+set segment_length 0
+if { [llength $block_pins] > 0 } {
+  if { ![info exists ::env(SCAN_BLOCK_CHAIN_FLOPS)] } {
+    utl::error FLW 924 "[llength $block_pins] block scan_in pins are fed from ports, but SCAN_BLOCK_CHAIN_FLOPS is not set"
+  }
+  set block_chain_flops $::env(SCAN_BLOCK_CHAIN_FLOPS)
+  set chain_count [expr { [llength $own_ports] + [llength $block_pins] }]
+  set total_flops [expr { [llength $scan_flops] + [llength $block_pins] * $block_chain_flops }]
+  set target [expr { ($total_flops + $chain_count - 1) / $chain_count }]
+  set segment_length [expr { max(0, $target - $block_chain_flops) }]
+}
+
+# SEGMENTS AHEAD OF BLOCK PINS
+# The segment is walked backwards from the pin, each time to the nearest
+# flop left, and on the same clock net as long as that net has flops left.
+set die [$block getDieArea]
+set penalty [expr { 2 * ([$die dx] + [$die dy]) }]
+array set taken {}
+foreach entry $block_pins {
+  lassign $entry index pin
+  if { $segment_length == 0 } {
+    break
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  array unset net_distances
+  set nearest {}
+  foreach flop $scan_flops {
+    lassign $flop x y inst clock_name
+    if { ![info exists taken($inst)] } {
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      lappend net_distances($clock_name) [list $distance $flop]
+      lappend nearest [list $distance $flop]
+    }
+  }
+  set radius -1
+  foreach clock_name [array names net_distances] {
+    if { [llength $net_distances($clock_name)] >= $segment_length } {
+      set members [lrange [lsort -integer -index 0 $net_distances($clock_name)] 0 $segment_length-1]
+      set reach [lindex $members end 0]
+      if { $radius < 0 || $reach < $radius } {
+        set radius $reach
+        set candidates $members
+      }
+    }
+  }
+  # nearest flops of any clock net when no net has enough left
+  if { $radius < 0 } {
+    set candidates [lrange [lsort -integer -index 0 $nearest] 0 $segment_length-1]
+    set radius [lindex $candidates end 0]
+  }
+
+  # A change of clock net or a synchronizer's first stage next to the pin
+  # costs more than any distance on the die.
+  set candidates [lmap candidate $candidates { lindex $candidate 1 }]
+  set segment {}
+  set clock_name ""
+  lassign [list $pin_x $pin_y] here_x here_y
+  while { [llength $candidates] > 0 } {
+    set best -1
+    set position 0
+    foreach flop $candidates {
+      lassign $flop x y inst flop_clock
+      set cost [expr { abs($x - $here_x) + abs($y - $here_y) }]
+      if { $segment ne "" && $flop_clock ne $clock_name } {
+        incr cost $penalty
+      }
+      if { $segment eq "" && [string match $first_stage_pattern [$inst getName]] } {
+        incr cost $penalty
+      }
+      if { $best < 0 || $cost < $best_cost } {
+        set best $position
+        set best_cost $cost
+      }
+      incr position
+    }
+    set flop [lindex $candidates $best]
+    set candidates [lreplace $candidates $best $best]
+    set segment [linsert $segment 0 $flop]
+    lassign $flop here_x here_y inst clock_name
+    set taken($inst) 1
+  }
+
+  set previous [$pin getNet]
+  $pin disconnect
+  foreach flop $segment {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $pin connect $previous
+  set clock_nets [llength [lsort -unique [lmap flop $segment { lindex $flop 3 }]]]
+  utl::info FLW 923 "chain $index: $segment_length flops ahead of [[$pin getInst] getName]/[[$pin getMTerm] getName], [expr { $segment_length + $block_chain_flops }] with its chain ([format %.1f [ord::dbu_to_microns $radius]] um from the pin, clock nets $clock_nets)"
+}
+
+# OWN CHAIN ORDER
+array set group_flops {}
+array set group_sum {}
+array set group_tile {}
+foreach flop $scan_flops {
+  lassign $flop x y inst clock_name
+  if { [info exists taken($inst)] } {
+    continue
+  }
+  set tile {0 0}
+  if { $tile_size > 0 } {
+    set tile [scan_serpentine_key [expr { $x / $tile_size }] [expr { $y / $tile_size }] 1]
+  }
+  set group "$tile $clock_name"
+  set group_tile($group) $tile
+  lappend group_flops($group) [concat [scan_serpentine_key $x $y $band_height] [list $inst]]
+  if { ![info exists group_sum($group)] } {
+    set group_sum($group) {0 0}
+  }
+  lassign $group_sum($group) sum_x sum_y
+  set group_sum($group) [list [expr { $sum_x + $x }] [expr { $sum_y + $y }]]
+}
+
+set groups {}
+foreach group [array names group_flops] {
+  set count [llength $group_flops($group)]
+  lassign $group_sum($group) sum_x sum_y
+  lappend groups [concat $group_tile($group) \
+    [scan_serpentine_key [expr { $sum_x / $count }] [expr { $sum_y / $count }] $band_height] [list $group]]
+}
+foreach index {3 2 1 0} {
+  set groups [lsort -integer -index $index $groups]
+}
+
+set flops {}
+foreach entry $groups {
+  set members [lsort -integer -index 1 $group_flops([lindex $entry 4])]
+  set members [lsort -integer -index 0 $members]
+  foreach member $members {
+    lappend flops [lindex $member 2]
+  }
+}
+utl::info FLW 922 "[llength $flops] scan flops in [llength $groups] groups of clock net and tile"
+
+# OWN CHAINS
+set chains [llength $own_ports]
+set chain_length [expr { ([llength $flops] + $chains - 1) / $chains }]
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set index [lindex $own_ports $chain]
+  set members [lrange $flops [expr { $chain * $chain_length }] [expr { ($chain + 1) * $chain_length - 1 }]]
+  if { [string match $first_stage_pattern [[lindex $members end] getName]] } {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # scan_out moves from its constant driver to the chain's last QN net. The
+  # tie cell is removed with its net here: left alone it keeps a net named
+  # after the port, which a written netlist would then drive twice.
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$out_port getNet]
+  $out_port connect $previous
+  if { $old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 } {
+    foreach pin [$old_net getITerms] {
+      set inst [$pin getInst]
+      if { [string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1 } {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if { [llength [$old_net getITerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  utl::info FLW 921 "chain $index: [llength $members] flops"
+}
+
+eliminate_dead_logic
