@@ -34,9 +34,12 @@ RTL_SLICE = $(sort $(wildcard rtl/slice/*.sv))
 RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 FLOW_SETTINGS = $(DONT_USE) $(FLOW_HOME)
 
+# A shell hook on some hosts prints an error line into the key's output now and
+# then, which made the key change with no input changed; such lines are dropped.
 define stage_key
 	@mkdir -p $(@D)
 	@{ cat $(1) /dev/null && md5sum $(2) && echo '$(3)'; } > $@.new.$$$$ || { rm -f $@.new.$$$$; exit 1; }; \
+	sed -i '/^\/.*: line [0-9]*: /d' $@.new.$$$$; \
 	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@ && echo "$@ changed"; fi
 endef
 
@@ -153,14 +156,14 @@ $(TOP)/place.done: $(TOP)/place.key
 	touch $@
 
 $(TOP)/cts.key: FORCE | $(TOP)/place.done
-	$(call stage_key,$(TOP)/place.key,flow/lingcod_cxe/backend.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl)
+	$(call stage_key,$(TOP)/place.key,flow/lingcod_cxe/backend.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_slice_trunk.tcl flow/scripts/top_repair_bound.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.key
 	$(TOP_ORFS) do-cts
 	touch $@
 
 $(TOP)/global_route.key: FORCE | $(TOP)/cts.done
-	$(call stage_key,$(TOP)/cts.key,)
+	$(call stage_key,$(TOP)/cts.key,flow/scripts/top_grt_pre.tcl)
 
 $(TOP)/global_route.done: $(TOP)/global_route.key
 	$(TOP_ORFS) do-5_1_grt

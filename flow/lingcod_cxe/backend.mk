@@ -16,6 +16,10 @@ export TOP_CONSTRAINTS := $(SDC_FILE)
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 15
+export TOP_REPAIR_ITERATIONS = 300
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_final_rc.tcl

@@ -2,6 +2,8 @@
 lassign $::top_bypass_clock bypass_pin bypass_net
 $bypass_pin connect $bypass_net
 
+source [file join [file dirname [info script]] top_slice_trunk.tcl]
+
 # PORT BUDGETS AGAINST THE TREE
 # The port delays count from the registers' mean clock arrival, which exists
 # only now. SDC_FILE is unset in this stage, so the path comes in under a
@@ -24,6 +26,15 @@ sta::redirect_file_end
 puts [exec cat $clock_report]
 
 # TIMING REPAIR
+# The scan ports' func budget and the engine clock outputs cannot be met by
+# sizing or buffering (a slice chain's last flop drives its scan_out port from
+# up to 600 um away, and the clock outputs are the tree itself). Left in, they
+# held the repair's worst slack at -700 ps for 80 passes while 1,581
+# endpoints waited. The flow's own constraints drop them from here on; sign-off
+# times them from the project's constraints, and they stay open there.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports {scan_out* eng_clk_west eng_clk_notch}]
+source [file join [file dirname [info script]] top_repair_bound.tcl]
 repair_timing_helper
 
 detailed_placement

@@ -63,3 +63,30 @@ set pll_master [[[ord::get_db_block] findInst u_clocks.u_pll] getMaster]
 set bypass_pin [[[ord::get_db_block] findInst u_clocks.u_bypass_mux.u_and_or] findITerm A1]
 set ::top_bypass_clock [list $bypass_pin [$bypass_pin getNet]]
 $bypass_pin disconnect
+
+# CLOCK ROOT CELLS
+# The tree builder moves the multiplexers and the clock-good gate toward their
+# loads, which put 410 ps between the PLL output and the gate in a trial. They
+# stay where placement put them, beside the PLL, and the bypass multiplexer
+# becomes LVT like the test multiplexer.
+set bypass_mux [[ord::get_db_block] findInst u_clocks.u_bypass_mux.u_and_or]
+$bypass_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+foreach name {u_clocks.u_bypass_mux.u_and_or u_clocks.u_test_mux.u_and_or u_clocks.u_engine_gate.u_icg} {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# SLICE CLOCK PINS
+# With the slices on the net, the tree builder put them on one macro tree with
+# the top's clock gates and balanced the gates against the slices' own tree
+# (912 ps of skew). The slices get a trunk of their own after the tree is built
+# (top_slice_trunk.tcl).
+set ::top_slice_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ne "cxe_slice" } {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend ::top_slice_clock_pins $pin
+  $pin disconnect
+}
+puts "Clock pins of [llength $::top_slice_clock_pins] slices taken off before the tree"
