@@ -15,7 +15,7 @@ MACRO cxe_pll
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 5.988 39.520 6.012 40.000 ;
+        RECT 5.964 39.520 6.036 40.000 ;
     END
   END ref_clk
 
@@ -24,7 +24,7 @@ MACRO cxe_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 10.068 39.520 10.092 40.000 ;
+        RECT 10.044 39.520 10.116 40.000 ;
     END
   END reset_n
 
@@ -33,7 +33,7 @@ MACRO cxe_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 19.908 39.520 19.932 40.000 ;
+        RECT 19.884 39.520 19.956 40.000 ;
     END
   END locked
 
@@ -42,7 +42,7 @@ MACRO cxe_pll
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 23.988 39.520 24.012 40.000 ;
+        RECT 23.964 39.520 24.036 40.000 ;
     END
   END clk_out
 
@@ -73,9 +73,11 @@ MACRO cxe_pll
   END VSS
 
   # OBSTRUCTIONS
-  # M5 is left open only in a 0.072 um slot around each pin, so a wire
-  # reaches a pin from the north along its own track and nothing else
-  # crosses the macro below M8.
+  # The 0.516 um strip along the north edge is open on M5, and on M6 in a
+  # 0.6 um slot above each pin, so the router reaches a pin by a wire from
+  # the north and a via to M6. With 0.072 um slots on M5 only, pin access
+  # found no access point (DRT-0073). Below the strip, nothing crosses the
+  # macro under M8.
   OBS
     LAYER M1 ;
       RECT 0.000 0.000 30.000 40.000 ;
@@ -87,13 +89,13 @@ MACRO cxe_pll
       RECT 0.000 0.000 30.000 40.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 30.000 39.484 ;
-      RECT 0.000 39.484 5.964 40.000 ;
-      RECT 6.036 39.484 10.044 40.000 ;
-      RECT 10.116 39.484 19.884 40.000 ;
-      RECT 19.956 39.484 23.964 40.000 ;
-      RECT 24.036 39.484 30.000 40.000 ;
     LAYER M6 ;
-      RECT 0.000 0.000 30.000 40.000 ;
+      RECT 0.000 0.000 30.000 39.484 ;
+      RECT 0.000 39.484 5.700 40.000 ;
+      RECT 6.300 39.484 9.780 40.000 ;
+      RECT 10.380 39.484 19.620 40.000 ;
+      RECT 20.220 39.484 23.700 40.000 ;
+      RECT 24.300 39.484 30.000 40.000 ;
     LAYER M7 ;
       RECT 0.000 0.000 30.000 40.000 ;
   END
