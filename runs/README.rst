@@ -156,3 +156,33 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - not run
      - not run
      - 218,855 um2
+   * - top, sink with a three-entry head buffer, side branch (runs/11_top_sink_pop_trial.rst)
+     - e8667af + trial
+     - top
+     - detailed placement
+     - -397.6
+     - not read
+     - not run
+     - not run
+     - not run
+     - 219,087 um2
+   * - top, segmented scan chains, PLL ground tie
+     - e8667af
+     - top
+     - detailed placement
+     - -156.6
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - top, slice trunk (runs/12_top_slice_trunk.rst)
+     - 91316df
+     - top
+     - clock tree; global route stopped at the PLL's pin access
+     - -66.6
+     - -162.7
+     - -144.8 (1,452 inputs at SS)
+     - not run
+     - not run
+     - not read
