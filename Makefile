@@ -20,9 +20,13 @@ TOP = build/lingcod_cxe
 SLICE_RESULTS = $(SLICE)/results/asap7/cxe_slice/base
 TOP_RESULTS = $(TOP)/results/asap7/lingcod_cxe/base
 SLICE_ORFS = $(call orfs,cxe_slice,$(SLICE_SDC))
-# The top reads the slice's views from its routed database; TOP_SLICE_VIEWS
-# can point an experiment at others.
-TOP_SLICE_VIEWS ?= $(CURDIR)/$(SLICE)/abstract
+# The top reads the slice's views from its routed database (abstract).
+# TOP_SLICE_STAGE = abstract_cts starts the top on the views of the slice's
+# clock-tree database while the slice is still being routed; the stage name is
+# part of the top's floorplan key, so a switch rebuilds the top. Sign-off
+# reads the routed views in either case.
+TOP_SLICE_STAGE ?= abstract
+TOP_SLICE_VIEWS ?= $(CURDIR)/$(SLICE)/$(TOP_SLICE_STAGE)
 TOP_ORFS = $(call orfs,lingcod_cxe,$(TOP_SDC)) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
 # STAGE KEYS
@@ -84,7 +88,7 @@ $(SLICE)/cts.done: $(SLICE)/cts.key
 	touch $@
 
 $(SLICE)/global_route.key: FORCE | $(SLICE)/cts.done
-	$(call stage_key,$(SLICE)/cts.key,)
+	$(call stage_key,$(SLICE)/cts.key,flow/scripts/slice_grt_pre.tcl)
 
 $(SLICE)/global_route.done: $(SLICE)/global_route.key
 	$(SLICE_ORFS) do-5_1_grt
@@ -141,8 +145,8 @@ $(TOP)/synth.done: $(TOP)/synth.key
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
-$(TOP)/floorplan.key: FORCE | $(TOP)/synth.done $(SLICE)/abstract.done
-	$(call stage_key,$(TOP)/synth.key $(SLICE)/place.key,views/cxe_pll.lef views/cxe_pll_ff.lib flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl)
+$(TOP)/floorplan.key: FORCE | $(TOP)/synth.done $(SLICE)/$(TOP_SLICE_STAGE).done
+	$(call stage_key,$(TOP)/synth.key $(SLICE)/place.key,views/cxe_pll.lef views/cxe_pll_ff.lib flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl,slice views: $(TOP_SLICE_STAGE))
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.key
 	$(TOP_ORFS) do-1_synth do-floorplan
