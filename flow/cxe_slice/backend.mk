@@ -12,11 +12,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_CONSTRAINTS := $(SDC_FILE)
 
 # TIMING REPAIR
-# Hold is repaired to 15 ps over the SDC's 8 ps uncertainty, because the top
-# times the slice's hold a few picoseconds worse than the slice alone and the
-# flow's parasitics differ a little from sign-off's. This overrides the 10 ps
+# Sign-off drives the clk port from a BUFx4, which the flow leaves out so that
+# the timing views don't count it into every arc (see the SDC). On the routed
+# slice of commit 629be6b that made sign-off's setup 8.5 ps worse than the
+# flow's (-15.9 against -7.4 ps), and routing took another 10 ps from the
+# global-route slack (+2.6 ps). Setup is therefore repaired to 25 ps after the
+# tree and at global route.
+export SETUP_SLACK_MARGIN = 25
+# Hold is repaired to 20 ps over the SDC's 8 ps uncertainty. With 15 ps the
+# routed slice kept +1.0 ps at SS in sign-off, and the top times the slice's
+# hold a few picoseconds worse than the slice alone. This overrides the 10 ps
 # of place.mk, which only the setup repair at the floorplan reads.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/slice_grt_pre.tcl
