@@ -160,7 +160,7 @@ $(TOP)/place.done: $(TOP)/place.key
 	touch $@
 
 $(TOP)/cts.key: FORCE | $(TOP)/place.done
-	$(call stage_key,$(TOP)/place.key,flow/lingcod_cxe/backend.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_slice_trunk.tcl flow/scripts/top_repair_bound.tcl)
+	$(call stage_key,$(TOP)/place.key,flow/lingcod_cxe/backend.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_slice_trunk.tcl flow/scripts/top_clock_level.tcl flow/scripts/top_repair_bound.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.key
 	$(TOP_ORFS) do-cts

@@ -13,6 +13,12 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS := $(SDC_FILE)
+# The top's register branches are padded up to this share of the registers'
+# arrivals (top_clock_level.tcl); the latest few stay above it. At 0.9 the
+# latest registers, among them the host-in port registers, arrived 57 ps
+# after the mean that the port budgets count from, and their inputs missed
+# hold by up to 100 ps.
+export TOP_LEVEL_PERCENTILE = 0.99
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 15

@@ -180,6 +180,8 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
+source [file join [file dirname [info script]] top_clock_level.tcl]
+
 for { set round 1 } { $round <= 3 } { incr round } {
   trunk_legalize
   set pin_mean [trunk_mean [lmap pin $::top_slice_clock_pins { trunk_arrival $pin }]]

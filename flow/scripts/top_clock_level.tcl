@@ -1,0 +1,131 @@
+# REGISTER TREE LEVELLING
+# The tree builder balances each gated branch on its own, so the top's
+# registers arrived from about 710 to 1,070 ps at SS under its 146 clock
+# gates, and the repair needed 13,263 hold buffers. Each gate whose registers
+# arrive early is padded at its clock input, and then each leaf buffer that is
+# still early, until the branches reach the level of the late ones. Arrivals
+# are read at SS with placement parasitics; sourced from top_slice_trunk.tcl,
+# whose pad procedures it uses.
+
+proc level_driver { pin } {
+  set net [$pin getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc level_clock_input { inst } {
+  foreach pin [$inst getITerms] {
+    if { [$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK} } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Each top register's clock pin with its arrival, its leaf driver and the
+# clock gate above it (empty on the free branch).
+proc level_registers {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if { [string match g_slice* $name] || [string match u_clocks.* $name] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival in {"" INF -INF} } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [level_driver $iterm]
+    set gate ""
+    set inst $leaf
+    for { set depth 0 } { $inst ne "" && $depth < 30 } { incr depth } {
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        if { [$inst getName] ne "u_clocks.u_engine_gate.u_icg" } {
+          set gate $inst
+        }
+        break
+      }
+      set input [level_clock_input $inst]
+      if { $input eq "" } {
+        break
+      }
+      set inst [level_driver $input]
+    }
+    lappend registers [list $arrival $leaf $gate]
+  }
+  return $registers
+}
+
+proc level_percentile { values fraction } {
+  set sorted [lsort -real $values]
+  set index [expr { min([llength $sorted] - 1, int($fraction * [llength $sorted])) }]
+  return [lindex $sorted $index]
+}
+
+# Pads every group whose mean arrival lies below the target, at the clock
+# input of the group's driver. The gate pass rounds down, so that no gate
+# lifts its later leaves past the target, and the leaf pass to the nearest.
+proc level_groups { registers index target rounding } {
+  set groups [dict create]
+  foreach register $registers {
+    set driver [lindex $register $index]
+    if { $driver ne "" } {
+      dict lappend groups $driver [lindex $register 0]
+    }
+  }
+  set pads 0
+  set groups_padded 0
+  dict for { driver arrivals } $groups {
+    set count [expr { int(($target - [trunk_mean $arrivals]) / $::level_pad_delay + $rounding) }]
+    set count [expr { min($count, $::level_pad_limit) }]
+    set input [level_clock_input $driver]
+    if { $count > 0 && $input ne "" } {
+      trunk_pad $input $count
+      incr pads $count
+      incr groups_padded
+    }
+  }
+  return [list $groups_padded $pads]
+}
+
+proc level_report { label registers } {
+  set arrivals [lmap register $registers { lindex $register 0 }]
+  puts [format "%s: %d registers, %.1f to %.1f ps, mean %.1f, 5%% %.1f, 95%% %.1f" $label \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [trunk_mean $arrivals] [level_percentile $arrivals 0.05] [level_percentile $arrivals 0.95]]
+  return $arrivals
+}
+
+# The pads are BUFx4 in LVT. A gate pass taken at 17 ps a pad lifted the
+# registers' mean 12 ps past the target, so each counts as 20 ps.
+set ::level_pad_delay 20.0
+set ::level_pad_limit 24
+set pad_master_before $::pad_master
+set ::pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+trunk_legalize
+set registers [level_registers]
+set arrivals [level_report "Top registers before levelling" $registers]
+set level_target [level_percentile $arrivals $::env(TOP_LEVEL_PERCENTILE)]
+puts [format "Levelling target %.1f ps" $level_target]
+
+lassign [level_groups $registers 2 $level_target 0.0] gates gate_pads
+puts "Clock gates padded: $gates, $gate_pads buffers"
+trunk_legalize
+set registers [level_registers]
+level_report "Top registers after the gates" $registers
+
+lassign [level_groups $registers 1 $level_target 0.5] leaves leaf_pads
+puts "Leaf buffers padded: $leaves, $leaf_pads buffers"
+trunk_legalize
+set registers [level_registers]
+level_report "Top registers after the leaves" $registers
+
+set ::pad_master $pad_master_before
