@@ -63,6 +63,50 @@ proc level_registers {} {
   return $registers
 }
 
+# A leaf driver that also drives buffers or gates (a clock gate with
+# registers on its output, say) would delay a branch below it that has its
+# own pads. Its registers get a pad chain of their own instead.
+proc level_pure_leaf { driver } {
+  set net [[lindex [level_outputs $driver] 0] getNet]
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] && ![regexp {^(SDF|DFF|ASYNC_DFF)} [[[$pin getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc level_outputs { inst } {
+  set outputs {}
+  foreach pin [$inst getITerms] {
+    if { [$pin isOutputSignal] } {
+      lappend outputs $pin
+    }
+  }
+  return $outputs
+}
+
+proc level_pad_registers { driver count } {
+  set net [[lindex [level_outputs $driver] 0] getNet]
+  set registers {}
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] && [regexp {^(SDF|DFF|ASYNC_DFF)} [[[$pin getInst] getMaster] getName]] } {
+      lappend registers $pin
+    }
+  }
+  lassign [[lindex $registers 0] getAvgXY] found x y
+  set feed $net
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    set buffer [trunk_buffer [expr { $x / 1000.0 - 1.0 - 0.6 * $stage }] [expr { $y / 1000.0 }] $::pad_master]
+    [$buffer findITerm A] connect $feed
+    set feed [trunk_net $buffer]
+  }
+  foreach pin $registers {
+    $pin disconnect
+    $pin connect $feed
+  }
+}
+
 proc level_percentile { values fraction } {
   set sorted [lsort -real $values]
   set index [expr { min([llength $sorted] - 1, int($fraction * [llength $sorted])) }]
@@ -85,12 +129,20 @@ proc level_groups { registers index target rounding } {
   dict for { driver arrivals } $groups {
     set count [expr { int(($target - [trunk_mean $arrivals]) / $::level_pad_delay + $rounding) }]
     set count [expr { min($count, $::level_pad_limit) }]
-    set input [level_clock_input $driver]
-    if { $count > 0 && $input ne "" } {
-      trunk_pad $input $count
-      incr pads $count
-      incr groups_padded
+    if { $count <= 0 } {
+      continue
     }
+    if { $index == 1 && ![level_pure_leaf $driver] } {
+      level_pad_registers $driver $count
+    } else {
+      set input [level_clock_input $driver]
+      if { $input eq "" } {
+        continue
+      }
+      trunk_pad $input $count
+    }
+    incr pads $count
+    incr groups_padded
   }
   return [list $groups_padded $pads]
 }
