@@ -186,3 +186,33 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - not run
      - not run
      - not read
+   * - slice rebuilt from an empty build, 25 ps setup margin, test_mode groups, scan_out buffers (runs/14_slice_eco.rst)
+     - 0d60794
+     - slice
+     - routed, GDS, views; sign-off run slice_full
+     - +22.4 (flow), setup passes in sign-off
+     - 0
+     - -4.6 at SS on one input (sign-off)
+     - 0
+     - 0
+     - not read
+   * - top, levelled register tree, first global route (runs/16_top_clock_levelling.rst, runs/17_top_global_route.rst)
+     - f45a3d1
+     - top
+     - clock tree; global route stopped in its extra iterations
+     - -69.1
+     - -880.8
+     - -60.8 after 3,862 buffers
+     - 274,591 (no extra iterations)
+     - not run
+     - 218,891 um2 at placement
+   * - top, spine 130 and 65 um, side branch (runs/17_top_global_route.rst)
+     - f45a3d1 + trial
+     - top
+     - clock tree; global route
+     - -2.4
+     - not read
+     - -85.1 after 837 buffers
+     - 237,641 (no extra iterations)
+     - not run
+     - not read
