@@ -27,6 +27,7 @@
   "rtl/top/cxe_branch.sv",
   "rtl/top/cxe_clocks.sv",
   "rtl/top/cxe_config_decoder.sv",
+  "rtl/top/cxe_far_row_sink.sv",
   "rtl/top/cxe_host_hub.sv",
   "rtl/top/cxe_host_out.sv",
   "rtl/top/cxe_lane_fifo.sv",

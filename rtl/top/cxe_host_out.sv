@@ -1,7 +1,7 @@
 // Host-out packer that fills beats of three row slots and inserts status beats.
 module cxe_host_out #(
   parameter int SINK_DEPTH = 4,
-  parameter int FAR_SINK_DEPTH = 6,             // sinks of lanes with a lane register
+  parameter int FAR_SINK_DEPTH = 5,             // sinks of lanes with a lane register
   parameter logic [4:0] FAR_LANES = 5'b10000,
   localparam int LANES = 5,
   localparam int ITEM_BITS = cxe_pkg::ROW_LANE_BITS - 1,
@@ -31,26 +31,48 @@ module cxe_host_out #(
   import cxe_pkg::*;
 
   // LANE SINKS
+  // A far sink returns its lane credit when a row moves on to its head buffer, so the pop never reaches
+  // the far lane. A near sink returns it on the pop.
   logic [LANES-1:0][ITEM_BITS-1:0] head;
   logic [LANES-1:0] filled;
   logic [LANES-1:0] has_row;
   logic [LANES-1:0] has_marker;
   logic [LANES-1:0] pop;
+  logic [LANES-1:0] freed;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sink
-    cxe_row_sink #(
-      .WIDTH(ITEM_BITS),
-      .DEPTH(FAR_LANES[lane] ? FAR_SINK_DEPTH : SINK_DEPTH)
-    ) u_sink (
-      .clk(clk),
-      .rst_n(rst_n),
-      .test_mode(test_mode),
-      .push(lane_valid[lane]),
-      .push_data(lane_data[lane]),
-      .pop(pop[lane]),
-      .head_valid(filled[lane]),
-      .head(head[lane])
-    );
+    if (FAR_LANES[lane]) begin : g_far
+      cxe_far_row_sink #(
+        .WIDTH(ITEM_BITS),
+        .DEPTH(FAR_SINK_DEPTH)
+      ) u_sink (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .push(lane_valid[lane]),
+        .push_data(lane_data[lane]),
+        .credit(freed[lane]),
+        .pop(pop[lane]),
+        .head_valid(filled[lane]),
+        .head(head[lane])
+      );
+    end else begin : g_near
+      cxe_row_sink #(
+        .WIDTH(ITEM_BITS),
+        .DEPTH(SINK_DEPTH)
+      ) u_sink (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .push(lane_valid[lane]),
+        .push_data(lane_data[lane]),
+        .pop(pop[lane]),
+        .head_valid(filled[lane]),
+        .head(head[lane])
+      );
+
+      assign freed[lane] = pop[lane];
+    end
 
     assign has_marker[lane] = filled[lane] && (head[lane][ROW_BITS +: 2] == ROW_FLUSH_DONE);
     assign has_row[lane] = filled[lane] && !has_marker[lane];
@@ -61,7 +83,7 @@ module cxe_host_out #(
     if (!rst_n) begin
       lane_credit <= '0;
     end else begin
-      lane_credit <= pop;
+      lane_credit <= freed;
     end
   end
 

@@ -44,10 +44,11 @@ module lingcod_cxe
   localparam int TOP_CHAINS = TOP_SCAN_PORTS - NUM_SLICES * SLICE_SCAN_PORTS;
 
   // Each sink covers its lane's credit loop: the tap and sink registers, the credit register and two
-  // registers for every lane stage. The flit sinks hold five halves because a flit leaves only whole.
+  // registers for every lane stage. The flit sinks hold five halves because a flit leaves only whole. The
+  // far row sink returns its credit a cycle before the earliest pop, when the row enters its head buffer.
   localparam int FLIT_SINK_DEPTH = 5;
   localparam int ROW_SINK_DEPTH = 4;
-  localparam int FAR_ROW_SINK_DEPTH = ROW_SINK_DEPTH + 2 * ROW_STAGES_SOUTH_EAST;
+  localparam int FAR_ROW_SINK_DEPTH = ROW_SINK_DEPTH - 1 + 2 * ROW_STAGES_SOUTH_EAST;
 
   // CLOCKS AND RESET
   logic clk_eng;
