@@ -31,9 +31,13 @@ module cxe_host_out #(
   import cxe_pkg::*;
 
   // LANE SINKS
-  // A far sink returns its lane credit when a row moves on to its head buffer, so the pop never reaches
-  // the far lane. A near sink returns it on the pop.
-  logic [LANES-1:0][ITEM_BITS-1:0] head;
+  // A sink shows its head as up to three entries with a one-hot select, which the slot AND-OR takes in,
+  // so the far sink needs no head register behind the pop. The far sink returns its lane credit when a
+  // row moves on to its head entries, and a near sink on the pop.
+  localparam int ENTRIES = 3;
+  logic [LANES-1:0][ENTRIES-1:0][ITEM_BITS-1:0] entry;
+  logic [LANES-1:0][ENTRIES-1:0] head_select;
+  logic [LANES-1:0][1:0] head_kind;
   logic [LANES-1:0] filled;
   logic [LANES-1:0] has_row;
   logic [LANES-1:0] has_marker;
@@ -54,7 +58,8 @@ module cxe_host_out #(
         .credit(freed[lane]),
         .pop(pop[lane]),
         .head_valid(filled[lane]),
-        .head(head[lane])
+        .entry(entry[lane]),
+        .head_select(head_select[lane])
       );
     end else begin : g_near
       cxe_row_sink #(
@@ -68,13 +73,22 @@ module cxe_host_out #(
         .push_data(lane_data[lane]),
         .pop(pop[lane]),
         .head_valid(filled[lane]),
-        .head(head[lane])
+        .head(entry[lane][0])
       );
 
+      assign entry[lane][ENTRIES-1:1] = '0;
+      assign head_select[lane] = ENTRIES'(1);
       assign freed[lane] = pop[lane];
     end
 
-    assign has_marker[lane] = filled[lane] && (head[lane][ROW_BITS +: 2] == ROW_FLUSH_DONE);
+    always_comb begin
+      head_kind[lane] = '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        head_kind[lane] = head_kind[lane] | ({2{head_select[lane][index]}} & entry[lane][index][ROW_BITS +: 2]);
+      end
+    end
+
+    assign has_marker[lane] = filled[lane] && (head_kind[lane] == ROW_FLUSH_DONE);
     assign has_row[lane] = filled[lane] && !has_marker[lane];
   end
 
@@ -139,7 +153,9 @@ module cxe_host_out #(
       logic [ITEM_BITS-1:0] item;
       item = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        item = item | ({ITEM_BITS{slot_select[slot][lane]}} & head[lane]);
+        for (int index = 0; index < ENTRIES; index++) begin
+          item = item | ({ITEM_BITS{slot_select[slot][lane] && head_select[lane][index]}} & entry[lane][index]);
+        end
       end
       row_beat[ROW_BITS*slot +: ROW_BITS] = item[ROW_BITS-1:0];
       row_beat[ROWS_PER_BEAT*ROW_BITS + 8*slot +: 8] = {item[ITEM_BITS-1:ROW_BITS], slot_select[slot] != '0};
