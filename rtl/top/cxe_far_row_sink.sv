@@ -17,12 +17,9 @@ module cxe_far_row_sink #(
   output logic [ENTRIES-1:0] head_select  // one-hot entry holding the head
 );
 
-  // The head entries are written in turn from the queue side and read by the consumer through its own
-  // AND-OR with head_select, so no register behind the pop selects or moves far data. Only head_select,
-  // the entry count and the read count see the pop. The queue side sends from a copy of the read count,
-  // which lags by a cycle, and so only while the entries could take a row even if nothing had been popped
-  // since. With one row held, one row sent in the previous cycle and one sent now, three entries keep a
-  // row a cycle flowing.
+  // Keep every register that takes the pop beside the consumer: the consumer reads the head through its
+  // own AND-OR with head_select, and the queue side sends from a copy of the read count one cycle late.
+  // Three entries cover the row held, the row sent last cycle and the row sent now.
 
   // QUEUE SIDE
   logic [2:0] read_count_copy;

@@ -31,9 +31,8 @@ module cxe_host_out #(
   import cxe_pkg::*;
 
   // LANE SINKS
-  // A sink shows its head as up to three entries with a one-hot select, which the slot AND-OR takes in,
-  // so the far sink needs no head register behind the pop. The far sink returns its lane credit when a
-  // row moves on to its head entries, and a near sink on the pop.
+  // A sink shows its head as up to three entries with a one-hot select, so the far sink's head needs no
+  // register that the pop loads. The far sink returns its lane credit when a row enters its head entries.
   localparam int ENTRIES = 3;
   logic [LANES-1:0][ENTRIES-1:0][ITEM_BITS-1:0] entry;
   logic [LANES-1:0][ENTRIES-1:0] head_select;
@@ -146,7 +145,7 @@ module cxe_host_out #(
   end
 
   // SLOT DATA
-  // The schedule only decides the selects, so each slot is a single AND-OR over the sink heads.
+  // The schedule only decides the selects, so each slot is a single AND-OR over the head entries.
   always_comb begin
     row_beat = '0;
     for (int slot = 0; slot < ROWS_PER_BEAT; slot++) begin

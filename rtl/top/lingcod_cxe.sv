@@ -45,7 +45,7 @@ module lingcod_cxe
 
   // Each sink covers its lane's credit loop: the tap and sink registers, the credit register and two
   // registers for every lane stage. The flit sinks hold five halves because a flit leaves only whole. The
-  // far row sink returns its credit a cycle before the earliest pop, when the row enters its head buffer.
+  // far row sink returns its credit a cycle before the earliest pop, when the row enters its head entries.
   localparam int FLIT_SINK_DEPTH = 5;
   localparam int ROW_SINK_DEPTH = 4;
   localparam int FAR_ROW_SINK_DEPTH = ROW_SINK_DEPTH - 1 + 2 * ROW_STAGES_SOUTH_EAST;
