@@ -138,7 +138,7 @@ Each row lane ends in a sink beside the host-out packer, and the packer pops at 
 
 A near sink refills its head buffer from its backing queue by registered state only, so the pop reaches only the head buffer and the credit register. Its loop is four cycles: the tap's send, the tap register, the head register (where the row is popped) and the credit register. Its backing queue keeps three entries, because with a pop in every cycle the buffer may hold one row while the queue holds the other three.
 
-The far lane comes from the south-east tap, about 500 um east of the packer, and the pop comes late in the cycle, so no register that takes the pop may have a load on the lane's side. The packer reads the far sink's head entry through its slot AND-OR with a one-hot head select, and only the head select, the entry count and a read count take the pop. The queue side writes the three entries in turn and sends a row while its bound, the rows sent less a copy of the read count one cycle old, is below three. The bound never falls below the rows held and exceeds them by at most the last cycle's pop. Three entries keep a row a cycle flowing: one row is at the head, one was sent in the previous cycle and one is sent now. A row that arrives at free entries can be popped in the next cycle, as in a near sink.
+The far lane comes from the south-east tap, about 500 um east of the packer, and the pop comes late in the cycle, so the registers that take the pop reach the lane's side only through a copy one cycle later. The packer reads the far sink's head entry through its slot AND-OR with a one-hot head select, and only the head select, the entry count and a read count take the pop. The queue side writes the three entries in turn and sends a row while its bound, the rows sent less a copy of the read count one cycle old, is below three. The bound never falls below the rows held and exceeds them by at most the last cycle's pop. Three entries keep a row a cycle flowing: one row is at the head, one was sent in the previous cycle and one is sent now. A row that arrives at free entries can be popped in the next cycle, as in a near sink.
 
 The far lane's credit leaves when a row enters the head entries, so its loop is five cycles: the tap's send, the tap register, the lane register (the row enters the head entries in that cycle), the host-out credit register and the lane's register on the credit. The backing queue has five entries and takes every row in flight while the head entries are full. Assertions in the far sink check in every bench run that no pop comes without a head, that neither the backing queue nor the head entries overflow, that the entry count matches the write and read counts, and that the bound never falls below the entry count.
 
@@ -309,7 +309,7 @@ The engine and reference clocks are asynchronous. Uncertainty is 35 ps for setup
 
 The engine clock passes two multiplexers (PLL or ``ref_clk``, then ``test_clk``) and one clock gate. The reference domain has its own multiplexer (``ref_clk`` or ``test_clk``). ``test_mode`` forces every clock gate open.
 
-A clock gate's clock arrives early in the tree, so its enable has less of the period than a register's input. No slice port reaches a gate enable: the unpacker's port register and the flit-out credit count run on the ungated slice clock. At the top, the packer's pop reaches only registers beside the packer and never a host-out backing queue or its gates (Host-out sinks).
+A clock gate's clock arrives early in the tree, so its enable has less of the period than a register's input. No slice port reaches a gate enable: the unpacker's port register and the flit-out credit count run on the ungated slice clock. At the top, the packer's pop never reaches a host-out backing queue or its gates (Host-out sinks).
 
 Clock-good transfer
 ~~~~~~~~~~~~~~~~~~~
