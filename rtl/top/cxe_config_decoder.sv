@@ -95,19 +95,19 @@ module cxe_config_decoder #(
   localparam int MERGE_SETTLE = ADD_STAGES + 2;
   localparam int SETTLE_BITS = $clog2(MERGE_SETTLE + 1);
   logic [SETTLE_BITS-1:0] settle_count;
-  logic settled;
+  logic settled;                                 // settle_count at MERGE_SETTLE
 
   // A run end restarts the count: its marker leaves the staging queue a cycle or two before queue_quiet falls,
   // and send_idle seen in that window is from before the run end.
   always_ff @(posedge clk) begin
     if (!rst_n || (queue_quiet != '1) || run_end_written) begin
       settle_count <= '0;
+      settled <= 1'b0;
     end else if (!settled) begin
       settle_count <= settle_count + 1'b1;
+      settled <= (settle_count == SETTLE_BITS'(MERGE_SETTLE - 1));
     end
   end
-
-  assign settled = (settle_count == SETTLE_BITS'(MERGE_SETTLE));
 
   // SEND DRAINS
   // send_idle also covers the packer, which keeps a part-filled flit for the whole of a run, so it is only waited
@@ -142,7 +142,14 @@ module cxe_config_decoder #(
   end
 
   // COMMAND SEQUENCE
+  // A rank, map or seed write is decided in the cycle that sees the engine merged and applied from registered
+  // write strobes in the next, so the wide setting registers take their enables straight from flops. The
+  // status beat follows a cycle later than it would with the write made on the decision.
   logic map_changes;
+  logic commit;                                  // decision made, write and report next
+  logic rank_write;
+  logic [CONTEXTS-1:0] map_write;
+  logic seed_write;
 
   assign command_ready = (state == IDLE);
   assign map_changes = (command_enable != context_enable[command_context]) || (command_table != context_table[command_context]);
@@ -152,12 +159,16 @@ module cxe_config_decoder #(
       state <= IDLE;
       result <= RESULT_OK;
       flush_valid <= 1'b0;
-      local_rank <= '0;
-      hash_seed <= '0;
-      context_enable <= '0;
-      context_table <= '0;
+      commit <= 1'b0;
+      rank_write <= 1'b0;
+      map_write <= '0;
+      seed_write <= 1'b0;
     end else begin
       flush_valid <= 1'b0;
+      commit <= 1'b0;
+      rank_write <= 1'b0;
+      map_write <= '0;
+      seed_write <= 1'b0;
       case (state)
         IDLE: begin
           if (command_valid) begin
@@ -181,25 +192,26 @@ module cxe_config_decoder #(
           end
         end
         WAIT_DRAIN: begin
-          if (merged) begin
+          if (commit) begin
             state <= REPORT;
+          end else if (merged) begin
+            commit <= 1'b1;
             case (opcode)
               OP_SET_RANK: begin
-                local_rank <= command_rank;
+                rank_write <= 1'b1;
               end
               OP_SET_MAP: begin
                 if (map_changes && (send_busy[command_context] || recv_busy[command_context])) begin
                   result <= RESULT_REFUSED;
                 end else begin
-                  context_enable[command_context] <= command_enable;
-                  context_table[command_context] <= command_table;
+                  map_write[command_context] <= 1'b1;
                 end
               end
               default: begin
                 if ((send_busy | recv_busy) != '0) begin
                   result <= RESULT_REFUSED;
                 end else begin
-                  hash_seed <= command_seed;
+                  seed_write <= 1'b1;
                 end
               end
             endcase
@@ -216,6 +228,41 @@ module cxe_config_decoder #(
           end
         end
       endcase
+    end
+  end
+
+  // SETTINGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_rank <= '0;
+      hash_seed <= '0;
+      context_enable <= '0;
+      context_table <= '0;
+    end else begin
+      if (rank_write) begin
+        local_rank <= command_rank;
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (map_write[c]) begin
+          context_enable[c] <= command_enable;
+          context_table[c] <= command_table;
+        end
+      end
+      if (seed_write) begin
+        hash_seed <= command_seed;
+      end
+    end
+  end
+
+  // CHECKS
+  // A strobe is only raised with commit, and commit only in WAIT_DRAIN, so every write lands in the cycle
+  // before REPORT with the command fields still held.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (settled == (settle_count == SETTLE_BITS'(MERGE_SETTLE)));
+      assert (!commit || (state == WAIT_DRAIN));
+      assert (commit || !(rank_write || (map_write != '0) || seed_write));
+      assert ($countones({rank_write, map_write, seed_write}) <= 1);
     end
   end
 
