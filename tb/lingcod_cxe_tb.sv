@@ -1862,6 +1862,22 @@ module lingcod_cxe_tb;
     push_command(OP_SET_MAP, 2'd1, 1'b1, TABLE_BASE + 8'd1, 8'h00, 32'h0, int'(RESULT_OK));
     settle(4000, "remap after flush");
 
+    // receive entries of context 0 in slice 0 only: busy bit 0 and a refused remap
+    records.delete();
+    for (int i = 0; i < 8; i++) begin
+      records.push_back(net_record(3'd0, 2'd0, cfg_seed, 0));
+    end
+    for (int s = 0; s < 8; s++) begin
+      queue_slice_records(records, 3'(s), 8'd5, 1'b1);
+    end
+    settle(6000, "receive in context 0");
+    push_command(OP_SET_MAP, 2'd0, 1'b0, TABLE_BASE, 8'h00, 32'h0, int'(RESULT_REFUSED));
+    push_checked_command(OP_READ_STATUS, 2'd0, int'(RESULT_OK), 8'b0000_0001);
+    wait_commands(4000, "refused remap of context 0");
+    flush_contexts(4'b0001, 4000);
+    push_checked_command(OP_READ_STATUS, 2'd0, int'(RESULT_OK), 8'b0000_0000);
+    wait_commands(4000, "status after context 0 flush");
+
     // flush during receive traffic on a small key pool, so merges and drain steps meet
     pool.delete();
     for (int i = 0; i < 48; i++) begin
