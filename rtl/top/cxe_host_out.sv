@@ -1,7 +1,7 @@
 // Host-out packer that fills beats of three row slots and inserts status beats.
 module cxe_host_out #(
   parameter int SINK_DEPTH = 4,
-  parameter int FAR_SINK_DEPTH = 6,             // sinks of lanes with a lane register
+  parameter int FAR_SINK_DEPTH = 5,             // sinks of lanes with a lane register
   parameter logic [4:0] FAR_LANES = 5'b10000,
   localparam int LANES = 5,
   localparam int ITEM_BITS = cxe_pkg::ROW_LANE_BITS - 1,
@@ -31,28 +31,63 @@ module cxe_host_out #(
   import cxe_pkg::*;
 
   // LANE SINKS
-  logic [LANES-1:0][ITEM_BITS-1:0] head;
+  // A sink shows its head as up to three entries with a one-hot select, so the far sink's head needs no
+  // register that the pop loads. The far sink returns its lane credit when a row enters its head entries.
+  localparam int ENTRIES = 3;
+  logic [LANES-1:0][ENTRIES-1:0][ITEM_BITS-1:0] entry;
+  logic [LANES-1:0][ENTRIES-1:0] head_select;
+  logic [LANES-1:0][1:0] head_kind;
   logic [LANES-1:0] filled;
   logic [LANES-1:0] has_row;
   logic [LANES-1:0] has_marker;
   logic [LANES-1:0] pop;
+  logic [LANES-1:0] freed;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_sink
-    cxe_row_sink #(
-      .WIDTH(ITEM_BITS),
-      .DEPTH(FAR_LANES[lane] ? FAR_SINK_DEPTH : SINK_DEPTH)
-    ) u_sink (
-      .clk(clk),
-      .rst_n(rst_n),
-      .test_mode(test_mode),
-      .push(lane_valid[lane]),
-      .push_data(lane_data[lane]),
-      .pop(pop[lane]),
-      .head_valid(filled[lane]),
-      .head(head[lane])
-    );
+    if (FAR_LANES[lane]) begin : g_far
+      cxe_far_row_sink #(
+        .WIDTH(ITEM_BITS),
+        .DEPTH(FAR_SINK_DEPTH)
+      ) u_sink (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .push(lane_valid[lane]),
+        .push_data(lane_data[lane]),
+        .credit(freed[lane]),
+        .pop(pop[lane]),
+        .head_valid(filled[lane]),
+        .entry(entry[lane]),
+        .head_select(head_select[lane])
+      );
+    end else begin : g_near
+      cxe_row_sink #(
+        .WIDTH(ITEM_BITS),
+        .DEPTH(SINK_DEPTH)
+      ) u_sink (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .push(lane_valid[lane]),
+        .push_data(lane_data[lane]),
+        .pop(pop[lane]),
+        .head_valid(filled[lane]),
+        .head(entry[lane][0])
+      );
 
-    assign has_marker[lane] = filled[lane] && (head[lane][ROW_BITS +: 2] == ROW_FLUSH_DONE);
+      assign entry[lane][ENTRIES-1:1] = '0;
+      assign head_select[lane] = ENTRIES'(1);
+      assign freed[lane] = pop[lane];
+    end
+
+    always_comb begin
+      head_kind[lane] = '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        head_kind[lane] = head_kind[lane] | ({2{head_select[lane][index]}} & entry[lane][index][ROW_BITS +: 2]);
+      end
+    end
+
+    assign has_marker[lane] = filled[lane] && (head_kind[lane] == ROW_FLUSH_DONE);
     assign has_row[lane] = filled[lane] && !has_marker[lane];
   end
 
@@ -61,7 +96,7 @@ module cxe_host_out #(
     if (!rst_n) begin
       lane_credit <= '0;
     end else begin
-      lane_credit <= pop;
+      lane_credit <= freed;
     end
   end
 
@@ -110,14 +145,16 @@ module cxe_host_out #(
   end
 
   // SLOT DATA
-  // The schedule only decides the selects, so each slot is a single AND-OR over the sink heads.
+  // The schedule only decides the selects, so each slot is a single AND-OR over the head entries.
   always_comb begin
     row_beat = '0;
     for (int slot = 0; slot < ROWS_PER_BEAT; slot++) begin
       logic [ITEM_BITS-1:0] item;
       item = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        item = item | ({ITEM_BITS{slot_select[slot][lane]}} & head[lane]);
+        for (int index = 0; index < ENTRIES; index++) begin
+          item = item | ({ITEM_BITS{slot_select[slot][lane] && head_select[lane][index]}} & entry[lane][index]);
+        end
       end
       row_beat[ROW_BITS*slot +: ROW_BITS] = item[ROW_BITS-1:0];
       row_beat[ROWS_PER_BEAT*ROW_BITS + 8*slot +: 8] = {item[ITEM_BITS-1:ROW_BITS], slot_select[slot] != '0};
