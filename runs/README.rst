@@ -216,3 +216,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 237,641 (no extra iterations)
      - not run
      - not read
+   * - top, far host-out sink with three head entries (runs/13_top_sink_copies.rst)
+     - cc55a8e
+     - top
+     - detailed placement on the slice's placed views
+     - -180.2 (decoder); far sink +17.7
+     - not read
+     - not run
+     - not run
+     - not run
+     - 218,951 um2
+   * - top, decoder's registered write strobes (runs/15_top_decoder_enables.rst)
+     - 0a55d55
+     - top
+     - detailed placement on the slice's placed views
+     - -48.4
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
