@@ -23,6 +23,7 @@ module cxe_far_row_sink #(
 
   // QUEUE SIDE
   logic [2:0] read_count_copy;
+  logic [2:0] read_count;
   logic [2:0] write_count;
   logic [ENTRIES-1:0] write_select;
   logic [2:0] held_bound;
@@ -93,7 +94,6 @@ module cxe_far_row_sink #(
   end
 
   // CONSUMER SIDE
-  logic [2:0] read_count;
   logic [1:0] held;
 
   always_ff @(posedge clk) begin
