@@ -38,6 +38,44 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 931 "[$bterm getName] buffered, was driven by [[$driver getInst] getName]"
 }
 
+# INPUT PORT BUFFERS
+# Every data input meets a buffer at the port, placed there by the flow, except
+# a port whose only load is a flop: the routed slice of commit 0d60794 had
+# scan_in[4] on the SI pin of its chain's first flop with nothing between
+# (sign-off run slice_full, port_buffers). Such a port gets a buffer here.
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "INPUT" || [$bterm getName] == "clk" } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  if { $port_net eq "NULL" || [$port_net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set loads [$port_net getITerms]
+  if { [llength $loads] != 1 || [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${base}_port_buffer]
+  set load_net [odb::dbNet_create $block ${base}_load]
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $load_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $load_net
+  set port_box [$bterm getBBox]
+  $buffer setLocation [$port_box xCenter] [$port_box yCenter]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 934 "[$bterm getName] buffered, went straight to [[$load getInst] getName]"
+}
+
+# SLEW MARGIN
+# In the routed slice of commit 0d60794 two pins were over the 320 ps slew
+# limit at SS (364.6 and 338.1 ps, sign-off run slice_full), although the
+# repair at global route saw none. The repair here and after global route
+# keeps 20% of the limit in hand.
+set ::env(SLEW_MARGIN) 20
+
 # The resizer keeps wire estimates by net and stops (EST-0104) on nets made
 # by odb, so the estimate is made again for the new port nets.
 estimate_parasitics -placement
@@ -122,3 +160,14 @@ set_case_analysis 0 $test_ports
 
 detailed_placement
 check_placement -verbose
+
+# INPUT HOLD
+# The routed slice of commit 0d60794 lost 21 ps of hold between global and
+# detailed route on one input port path (local_rank[6]: +20 ps at global
+# route, -0.7 ps in the flow's final report, -4.6 ps in sign-off). A hold margin of 30 ps on every
+# endpoint asked for about 7,000 buffers, so only the input ports are held
+# 25 ps tighter: their minimum input delay is set 25 ps early for the
+# repair after global route and for the flow's later reports. Sign-off and
+# the timing views read the constraints file, which is unchanged.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk_eng] -min -25 [all_inputs -no_clocks]
