@@ -31,7 +31,7 @@ Views
 Outline
 -------
 
-The block is a 796.80 x 471.96 um rectangle with its north-east corner removed. The notch is 367.45 x 235.98 um, and its inner corner is at (429.35, 235.98) from the block's south-west corner. Our own flow works on the whole rectangle, with no rows in the notch and every layer blocked there up to M9. The hand-off LEF gives the L-shaped outline with an OVERLAP layer instead, so the transport engine can be placed in the notch. The block uses every metal layer: M1 to M7 for signals and M8 and M9 for supply, so no chip wire crosses it.
+The block is a 796.80 x 511.92 um rectangle with its north-east corner removed. The notch is 367.45 x 255.96 um, and its inner corner is at (429.35, 255.96) from the block's south-west corner. Our own flow works on the whole rectangle, with no rows in the notch and every layer blocked there up to M9. The hand-off LEF gives the L-shaped outline with an OVERLAP layer instead, so the transport engine can be placed in the notch. The block uses every metal layer: M1 to M7 for signals and M8 and M9 for supply, so no chip wire crosses it.
 
 Pins
 ----

@@ -387,10 +387,10 @@ The outline is a rectangle with its north-east quarter removed for the transport
 
 - North-west row: slices 0, 1, 2, ports on their south edge.
 - South row: slices 3, 4, 5, the top column, slices 6, 7. These slices are mirrored (MX) so their ports face the spine.
-- Spine: 90 um tall west of the notch. The notch's south edge lies on its middle line, so 45 um of spine remains under the notch.
+- Spine: 130 um tall west of the notch. The notch's south edge lies on its middle line, so 65 um of spine remains under the notch.
 - Top column: 100 um wide, under the notch's inner corner. It holds ``cxe_pll`` with its halo (46 x 56 um) at the south edge, the reference and test pins beside it, the clock multiplexers, lock counter and reset logic, and the ``net_out`` merge at its north end.
 
-Channels between neighbouring slices carry no signals, because every slice port is on the spine edge and the top crosses slices only on M7. We make them 10 um, inside the 12 um limit, which leaves room for the 2 um placement halo of each slice and for the top's straps between them. The die margin is about 4 um, and positions snap to the 0.054 um site and 0.27 um row grid. The placement tools take only a rectangular die, so the notch is a region of the 796.80 x 471.96 um rectangle with no rows and every layer blocked up to M9.
+Channels between neighbouring slices carry no signals, because every slice port is on the spine edge and the top crosses slices only on M7. We make them 10 um, inside the 12 um limit, which leaves room for the 2 um placement halo of each slice and for the top's straps between them. The die margin is about 4 um, and positions snap to the 0.054 um site and 0.27 um row grid. The placement tools take only a rectangular die, so the notch is a region of the 796.80 x 511.92 um rectangle with no rows and every layer blocked up to M9.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -411,17 +411,17 @@ Channels between neighbouring slices carry no signals, because every slice port 
      - 4.05 + 415.28 + 100 + 273.52 + 3.95
      - 796.80
    * - die height
-     - 4.05 + 186.84 + 89.91 (spine on the row grid) + 186.84 + 4.32
-     - 471.96
+     - 4.05 + 186.84 + 129.87 (spine on the row grid) + 186.84 + 4.32
+     - 511.92
    * - notch corner
-     - x = 4.05 + 415.28 + 10, y = 4.05 + 186.84 + 45, on the grid
-     - (429.35, 235.98)
+     - x = 4.05 + 415.28 + 10, y = 4.05 + 186.84 + 65, on the grid
+     - (429.35, 255.96)
    * - notch
-     - 796.80 - 429.35 by 471.96 - 235.98
-     - 367.45 x 235.98
+     - 796.80 - 429.35 by 511.92 - 255.96
+     - 367.45 x 255.96
    * - die area
-     - 796.80 x 471.96 less the notch
-     - 289,348 um2 (slices 68%)
+     - 796.80 x 511.92 less the notch
+     - 313,845 um2 (slices 63%)
 
 The notch corner falls one channel inside the top column. The far slice (slice 0) has its port centre about 400 um from the notch corner, and slice 7's record port about 770 um from the host hub. The slice shape and the arrangement are refined with the slicing-tree and shape-curve method of the thesis A Routability-Driven Floorplanning Methodology With Fixed-outline Constraint (Chapter 6, Legalization Stage), judged at global route.
 
@@ -438,7 +438,7 @@ Pins and cuts
    * - west, at the spine
      - ``host_in_*``, ``host_out_*``, ``eng_clk_west``
      - 1,033
-     - the 90 um of the spine on M4 and M6, which at every other track hold 18.2 pins per um (1,640)
+     - the 130 um of the spine on M4 and M6, which at every other track hold 18.2 pins per um (2,370)
    * - notch west edge, from the corner up
      - ``net_in_*``
      - 514
@@ -463,14 +463,14 @@ The spine's width is set by the wires that cross it east to west. We count the s
      - signals
      - count
      - per um
-   * - west end, east of slices 0 and 3 (90 um)
+   * - west end, east of slices 0 and 3 (130 um)
      - record ports of six slices (702), row lanes (850), north-west and south-west flit lane pairs (1,032), control and status (about 100)
      - about 2,680
-     - 30 (71%)
-   * - under the notch, east of the corner (45 um)
+     - 21 (49%)
+   * - under the notch, east of the corner (65 um)
      - north-west and south-west flit-out lanes (516), south-east flit-in lane (258), south-east record ports (234), south-east row lane (170), control (about 60)
      - about 1,240
-     - 28 (66%)
+     - 19 (45%)
 
 The corner cut closes only because the network hub is split across the corner, with the steering west of it and the merge in the top column.
 

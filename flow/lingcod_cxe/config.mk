@@ -33,8 +33,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/cxe_slice_fast.lib $
 # FLOORPLAN
 # Die and notch are derived in flow/README.rst. The die stays rectangular;
 # the notch is a region with no rows and full blockages (top_floorplan.tcl).
-export DIE_AREA = 0 0 796.8 471.96
-export CORE_AREA = 0.54 0.54 796.26 471.42
+export DIE_AREA = 0 0 796.8 511.92
+export CORE_AREA = 0.54 0.54 796.26 511.38
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 2

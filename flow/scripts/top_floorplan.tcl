@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set margin 4.05
 set channel 10.0
 set column_width 100.0
-set spine_west 90.0
-set spine_notch 45.0
+set spine_west 130.0
+set spine_notch 65.0
 
 set slice_master [[ord::get_db] findMaster cxe_slice]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
@@ -118,7 +118,7 @@ cut_rows_in 0 $north_edge $die_width $die_height
 
 # NOTCH
 # Its west edge keeps one channel from slice 2; its south edge is the middle
-# of the west spine, which leaves the spine 45 um tall below it.
+# of the west spine, which leaves the spine 65 um tall below it.
 set notch_x [snap [expr { $column_x + $channel }] 0.054]
 set notch_y [snap [expr { $spine_low + $spine_notch }] 0.27]
 cut_rows_in $notch_x $notch_y $die_width $die_height

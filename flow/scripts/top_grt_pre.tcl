@@ -1,3 +1,61 @@
+# SLICE PIN BUFFERS
+# A net that reaches the same pin of several slices has all its pins on one
+# line, the slice row's spine edge, so its Steiner tree ran along the row of
+# pins, inside the gcells that the slices block. That held 78% of the first
+# global route's overflow (runs/17_top_global_route.rst). Each such slice pin
+# gets a buffer of its own in front of it, and the nets' buffers are set back
+# from the edge in steps, so the shared trunks spread over the spine's height.
+set block [ord::get_db_block]
+set pin_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set setback_first [ord::microns_to_dbu 1.5]
+set setback_step [ord::microns_to_dbu 1.5]
+set setback_levels 20
+set shared_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set slice_pins {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == "cxe_slice" && [$iterm isInputSignal] } {
+      lappend slice_pins $iterm
+    }
+  }
+  if { [llength $slice_pins] > 1 } {
+    lappend shared_nets [list $net $slice_pins]
+  }
+}
+
+set net_index 0
+set buffer_index 0
+foreach shared $shared_nets {
+  lassign $shared net slice_pins
+  set setback [expr { $setback_first + ($net_index % $setback_levels) * $setback_step }]
+  incr net_index
+  foreach iterm $slice_pins {
+    set slice_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    if { [$slice_box yMax] - $y < $y - [$slice_box yMin] } {
+      set y [expr { [$slice_box yMax] + $setback }]
+    } else {
+      set y [expr { [$slice_box yMin] - $setback }]
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer slice_pin_buffer_$buffer_index]
+    set pin_net [odb::dbNet_create $block slice_pin_$buffer_index]
+    incr buffer_index
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+utl::info FLW 950 "$buffer_index slice pin buffers on [llength $shared_nets] shared nets"
+estimate_parasitics -placement
+
 # SCAN ENABLE AND TEST MODE
 # The constraints hold scan_en and test_mode by case analysis in func, so the
 # resizer leaves both nets alone, and scan_en would reach every top scan flop

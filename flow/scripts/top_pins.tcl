@@ -45,7 +45,7 @@ place_bus [lrange $net_in $half end] M6 [expr { $notch_y + 1.0 }] 0.128 y [expr 
 # HOST PINS
 set slice_height [ord::dbu_to_microns [[[ord::get_db] findMaster cxe_slice] getHeight]]
 set spine_low [expr { 4.05 + $slice_height }]
-set_io_pin_constraint -region left:$spine_low-[expr { $spine_low + 90.0 }] -pin_names {host_* eng_clk_west}
+set_io_pin_constraint -region left:$spine_low-[expr { $spine_low + 130.0 }] -pin_names {host_* eng_clk_west}
 
 # CLOCK, RESET AND TEST PINS
 # The south edge has rows only in the top column, so these pins stay between
