@@ -474,6 +474,8 @@ The spine's width is set by the wires that cross it east to west. We count the s
 
 The corner cut closes only because the network hub is split across the corner, with the steering west of it and the merge in the top column.
 
+The cuts alone would allow a 90 um spine, and the first floorplan had one, but its global route did not converge. The limit was the rows of slice pins, not the middle of the spine. A net that reaches the same pin of several slices (the branches' ``flit_in_data``, the settings, the flush command, reset and the test controls) has its Steiner trunk on the line of those pins, inside gcells that the slices block. Each such slice pin therefore has a buffer of its own in front of it, and the nets' buffers are set back from the edge in steps of 1.5 um so the trunks spread over the spine. With the buffers a 90 um spine still overflowed at its west end, and a 130 um spine routed with no overflow, so the spine is 130 um tall west of the notch and 65 um under it.
+
 Layers and PLL
 ~~~~~~~~~~~~~~
 
