@@ -27,6 +27,7 @@ module lingcod_cxe_tb;
   logic ref_rst_n = 1'b1;
   logic eng_rst_n = 1'b1;
   logic pll_bypass = 1'b0;
+  realtime ref_reset_time = 0.0;                // when ref_rst_n was last asserted
   logic power_on = 1'b1;                        // holds the engine clear open until the first reset
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -1039,8 +1040,10 @@ module lingcod_cxe_tb;
   endtask
 
   // RESET PORT CHECKS
+  // An edge at the very instant ref_rst_n falls still belongs to the time
+  // before the reset, because the clear reaches the ports only after it.
   function automatic bit engine_held();
-    return !ref_rst_n || (!eng_rst_n && eng_low_edges >= 2);
+    return (!ref_rst_n && $realtime > ref_reset_time) || (!eng_rst_n && eng_low_edges >= 2);
   endfunction
 
   task automatic check_reset_ports();
@@ -1215,6 +1218,7 @@ module lingcod_cxe_tb;
   task automatic assert_resets(bit ref_reset, bit eng_reset);
     #0.3;
     if (ref_reset) begin
+      ref_reset_time = $realtime;
       ref_rst_n = 1'b0;
       power_on = 1'b0;
     end
