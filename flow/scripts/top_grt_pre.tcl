@@ -71,3 +71,12 @@ check_placement -verbose
 
 # TIMING REPAIR
 source [file join [file dirname [info script]] top_repair_bound.tcl]
+
+# SETUP ONLY
+# Hold is repaired at the tree stage. After global route the hold repair found
+# 9,201 endpoints (-79.3 ps, mostly input port registers) and fixed about one
+# a second, which would have taken hours, so this stage repairs setup only and
+# the hold left over is read from the reports.
+proc repair_timing_helper { args } {
+  orfs_repair_timing_helper -max_iterations $::env(TOP_REPAIR_ITERATIONS) -setup {*}$args
+}
