@@ -28,7 +28,6 @@ module lingcod_cxe_tb;
   logic eng_rst_n = 1'b1;
   logic pll_bypass = 1'b0;
   realtime ref_reset_time = 0.0;                // when ref_rst_n was last asserted
-  logic power_on = 1'b1;                        // holds the engine clear open until the first reset
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [TOP_SCAN_PORTS-1:0] scan_in = '0;
@@ -60,7 +59,7 @@ module lingcod_cxe_tb;
     .test_clk(test_clk),
     .ref_rst_n(ref_rst_n),
     .eng_rst_n(eng_rst_n),
-    .pll_bypass(pll_bypass || power_on),
+    .pll_bypass(pll_bypass),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
@@ -1040,8 +1039,8 @@ module lingcod_cxe_tb;
   endtask
 
   // RESET PORT CHECKS
-  // An edge at the very instant ref_rst_n falls still belongs to the time
-  // before the reset, because the clear reaches the ports only after it.
+  // An edge at the very instant ref_rst_n is asserted still belongs to the
+  // time before the reset, because the clear reaches the ports only after it.
   function automatic bit engine_held();
     return (!ref_rst_n && $realtime > ref_reset_time) || (!eng_rst_n && eng_low_edges >= 2);
   endfunction
@@ -1211,16 +1210,11 @@ module lingcod_cxe_tb;
 
   // RESETS AND CONFIGURATION
   // Resets are asserted away from any clock edge, so the port checks never race the assertion.
-  // The simulator clears an asynchronously cleared flop on the clear's falling
-  // edge only. The PLL's lock is low from time zero, so the engine clear would
-  // never fall and the engine's synchronizers would keep their random start
-  // values; pll_bypass is held high until the first reset falls, so it does.
   task automatic assert_resets(bit ref_reset, bit eng_reset);
     #0.3;
     if (ref_reset) begin
       ref_reset_time = $realtime;
       ref_rst_n = 1'b0;
-      power_on = 1'b0;
     end
     if (eng_reset) begin
       eng_rst_n = 1'b0;
