@@ -378,7 +378,9 @@ The slice outline follows from its SRAM and cell area at 53% utilization.
 - The height is set by the SRAMs: a 14.04 um port band, a table column of tag SRAM (42 um) and data SRAM (84 um) on each long edge, and the flit buffer (46.8 um) at the north edge between the columns, 186.84 um in all. The core is 130.68 x 185.76 um (24,275 um2, 52.9%) inside a 0.54 um margin, so the slice outline is 131.76 x 186.84 um.
 - The send table's SRAMs are a column on the west edge and the receive table's on the east edge, the flit buffer at the north edge. Every port is on the south edge, which faces the spine.
 
-The cell area is 2.4 times the first estimate of 3,200 um2. The outline is fixed at RTL freeze from the synthesis of that time.
+The cell area is 2.4 times the first estimate of 3,200 um2.
+
+The RTL is frozen at commit 83f732e, and the outline is fixed with it. At that commit the slice synthesizes to 46,186 cells and 11,201 um2 with its SRAMs, and the routed slice of commit 12b0842 (sign-off run cxe_slice) holds 7,663 um2 of cells besides the 5,115 um2 of SRAMs, 12,778 um2 or 52.6% of the 24,275 um2 core. The 131.76 x 186.84 um slice outline therefore stands, and so does the die below: 796.80 x 511.92 um less the 367.45 x 255.96 um notch, 313,845 um2 (``die_area_um2``).
 
 Arrangement
 ~~~~~~~~~~~

@@ -77,3 +77,22 @@ The top was then rebuilt from synthesis on the merged RTL with the 130 um spine 
     Total wirelength: 2610932 um
 
 After the tree stage of the same run, setup was at -21.3 ps (the enable of the host hub's stage-1 clock gate; -69.1 ps on the 90 um spine, runs/16) and hold at -71.1 ps after 4,337 hold buffers, again on input port registers. The mean insertion delay of ``clk_eng`` was 870.0 ps at SS and 552.9 ps at FF.
+
+After global route the repair fixed setup to -52.4 ps on two endpoints, both clock-gate enables (``u_host_hub.u_stage1_gate``), and added 490 buffers on 305 nets for slew. A first pass of the stage also repaired hold and found 9,201 endpoints at -79.3 ps; it fixed about one a second and was stopped, and the stage now repairs setup only (commit 380d884).
+
+Detailed route (ten threads) was still running when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+   * - 0
+     - 83,304
+     - 45 min
+   * - 1
+     - 19,132
+     - 60 min
+
+Not run yet: the rest of the detailed route, fill, GDS, the top's sign-off, flat timing and the clock report.

@@ -236,3 +236,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - not run
      - not run
      - not read
+   * - slice, port buffers, slew margin and input hold at global route (run cxe_slice)
+     - 12b0842
+     - slice
+     - routed, GDS, full sign-off
+     - +5.1 (sign-off)
+     - 0
+     - +16.2 (sign-off, SS)
+     - 0
+     - 0
+     - not read
+   * - top, buffers at the slice pin rows, spine 130 and 65 um (runs/18_top_pin_rows.rst)
+     - 3aad113, 380d884
+     - top
+     - global route; detailed route running
+     - -52.4 (global route, two clock-gate enables)
+     - not read
+     - -71.1 after 4,337 buffers (tree stage)
+     - 0 (after 10 extra iterations)
+     - 19,132 after the second pass
+     - not read
