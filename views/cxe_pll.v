@@ -18,6 +18,12 @@ module cxe_pll (
   logic running;
   logic oscillator;
 
+  // POWER-UP
+  // locked starts high until the PLL's first reset. A two-state simulator
+  // clears a flop only on its clear's falling edge, so the engine clear,
+  // which lock gates, must fall with the first reference reset.
+  initial locked = 1'b1;
+
   // REFERENCE MEASUREMENT
   always @(posedge ref_clk or negedge reset_n) begin
     if (!reset_n) begin
