@@ -242,7 +242,7 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - routed, GDS, full sign-off
      - +5.1 (sign-off)
      - 0
-     - +16.2 (sign-off, SS)
+     - +16.2 (sign-off, FF)
      - 0
      - 0
      - not read
