@@ -256,3 +256,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (after 10 extra iterations)
      - 19,132 after the second pass
      - not read
+   * - slice, rebuilt from an empty build folder (runs/19_fresh_rebuild.rst, run cxe_slice)
+     - 0b226e5, 5c1f033
+     - slice
+     - routed, GDS, full sign-off
+     - +5.1 (sign-off)
+     - 0
+     - +16.2 (sign-off, FF)
+     - 0
+     - 0
+     - 7,663 um2 of cells (sign-off)
+   * - top, rebuilt on the slice's tree-stage views (runs/19_fresh_rebuild.rst)
+     - 0b226e5
+     - top
+     - global route; detailed route in its first pass
+     - -32.3 (global route, two clock-gate enables)
+     - -35.6
+     - -98.5 after 4,614 buffers (tree stage, flow); -124.8 at FF in OpenSTA
+     - 0 (after 11 extra iterations)
+     - 62,139 at 90% of the first pass
+     - not read
