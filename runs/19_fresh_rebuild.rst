@@ -92,4 +92,17 @@ Clock arrivals at every top register (late, with the 5% derate; 34,229 clock pin
 
 Global route (``5_1_grt.log``): 1,861 pin buffers as before, 0 overflow after 11 extra iterations, 2,639,041 um, 149,571 nets. Layer use after routing: M2 28.9%, M3 24.5%, M4 34.9%, M5 10.4%, M6 35.3%, M7 1.1%. After the setup repair, -32.3 ps on two endpoints, both the host hub's stage-1 clock-gate enable (TNS -35.6 ps), against -52.4 ps in the last build.
 
-Detailed route (seven threads): it was started once beside the slice's route and stopped in its pin access, since the two routes together would have needed more than the machine's 47 GB (the slice's peaked at 21.5 GB, the top's last full route at about 27 GB). Started again at 18:27 beside the slice's final stage and sign-off runs, its first pass stood at 62,139 violations at 90% of the die after 128 minutes (23.7 GB), against 83,304 after the whole first pass of the last build at ten threads. The route was still running when this record was written and its result is not part of it; at this pace the whole route would take many hours more.
+Detailed route (seven threads): it was started once beside the slice's route and stopped in its pin access, since the two routes together would have needed more than the machine's 47 GB (the slice's peaked at 21.5 GB, the top's last full route at about 27 GB). Started again at 18:27 beside the slice's final stage and sign-off runs, its first pass ended after 135 minutes (24.8 GB peak) with 85,316 violations, against 83,304 in the last build at ten threads. Most are on M2, where the platform's global-route adjustment of 0.25 leaves the most room of any layer:
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1149      0    709      0    337      0     62      0
+    EOL                  0      0   4238      0   1009      0    757      0    105      0     43      0     13
+    Metal Spacing      735      0   2004      0   4679      0   2225      0    772      0    355      0    267
+    Recheck             54      0   9111      0   6523      0   2371      0    789      0    325      0     23
+    Rect Only            0      0      0      0      0      0    203      0     92      0    688      0      0
+    Short                0      1   8086    370   2406     40   2195    111    323    112   1046    219     14
+    eolKeepOut           0      0  22774      0   3249      0   3831      0    659      0    177      0     45
+
+(rows with fewer than 20 violations left out: corner spacing, LEF58 enclosure, NS metal). The route went on into its second pass; its result is not part of this record. The table points the next top route at less M2 demand in global route (a larger M2 and M3 adjustment in the global-route hook, judged at global route), ahead of more passes.

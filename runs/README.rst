@@ -269,10 +269,10 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
    * - top, rebuilt on the slice's tree-stage views (runs/19_fresh_rebuild.rst)
      - 0b226e5
      - top
-     - global route; detailed route in its first pass
+     - global route; detailed route, first pass
      - -32.3 (global route, two clock-gate enables)
      - -35.6
      - -98.5 after 4,614 buffers (tree stage, flow); -124.8 at FF in OpenSTA
      - 0 (after 11 extra iterations)
-     - 62,139 at 90% of the first pass
+     - 85,316 after the first pass
      - not read
