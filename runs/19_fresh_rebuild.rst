@@ -1,5 +1,5 @@
 Both levels rebuilt from an empty build folder
-=============================================
+==============================================
 
 Runs: commit 0b226e5 on a new machine with an empty ``build/``. The slice ran ``make slice-cts``, ``make build/cxe_slice/abstract_cts.done`` and ``make slice-abstract`` (eight threads to the tree, seven from global route on), and then ``signoff run signoff/cxe_slice.toml --record`` in full (run ``cxe_slice``, six jobs). The top ran ``make top-synth`` beside the slice and, once the slice's tree-stage views existed, ``make top-global-route TOP_SLICE_STAGE=abstract_cts`` (eight threads) and ``make top-route TOP_SLICE_STAGE=abstract_cts`` (seven threads). The top was thus built on the slice's tree-stage views, not its routed ones, so that its tree and global route could run while the slice was routed.
 
@@ -92,7 +92,7 @@ Clock arrivals at every top register (late, with the 5% derate; 34,229 clock pin
 
 Global route (``5_1_grt.log``): 1,861 pin buffers as before, 0 overflow after 11 extra iterations, 2,639,041 um, 149,571 nets. Layer use after routing: M2 28.9%, M3 24.5%, M4 34.9%, M5 10.4%, M6 35.3%, M7 1.1%. After the setup repair, -32.3 ps on two endpoints, both the host hub's stage-1 clock-gate enable (TNS -35.6 ps), against -52.4 ps in the last build.
 
-Detailed route (seven threads): it was started once beside the slice's route and stopped in its pin access, since the two routes together would have needed more than the machine's 47 GB (the slice's peaked at 21.5 GB, the top's last full route at about 27 GB). Started again at 18:27 beside the slice's final stage and sign-off runs, its first pass ended after 135 minutes (24.8 GB peak) with 85,316 violations, against 83,304 in the last build at ten threads. Most are on M2, where the platform's global-route adjustment of 0.25 leaves the most room of any layer:
+Detailed route (seven threads): it was started once beside the slice's route and stopped in its pin access, since the two routes together would have needed more than the machine's 47 GB (the slice's peaked at 21.5 GB, the top's last full route at about 27 GB). Started again at 18:27 beside the slice's final stage and sign-off runs, its first pass ended after 135 minutes (24.8 GB peak) with 85,316 violations, against 83,304 in the last build at ten threads. Most are on M2, while global route holds back the same 0.25 of every layer (the platform's setting):
 
 ::
 
