@@ -1,3 +1,13 @@
+# LAYER ADJUSTMENT
+# With the platform's 0.25 on every layer the first detailed-route pass of
+# the rebuild left 85,316 violations, most of them on M2 (eolKeepOut, shorts,
+# end-of-line), after 135 minutes at seven threads, while M5 carried 10% of
+# its capacity and M7 1% (runs/19_fresh_rebuild.rst). M2 and M3 are kept for
+# pin access and short hops; the rest goes up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # SLICE PIN BUFFERS
 # A net that reaches the same pin of several slices has all its pins on one
 # line, the slice row's spine edge, so its Steiner tree ran along the row of
