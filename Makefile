@@ -134,6 +134,10 @@ slice-abstract: $(SLICE)/abstract.done
 runs/cxe_slice_final.png: $(SLICE)/final.done
 	klayout -zz -r flow/scripts/slice_layout_picture.py -rd gds=$(SLICE_RESULTS)/6_final.gds -rd out=$@ -rd width=600
 
+# The routed top is drawn the same way from its GDS.
+runs/lingcod_cxe_final.png: $(TOP)/final.done
+	klayout -zz -r flow/scripts/slice_layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=$@ -rd width=800
+
 # TOP
 $(TOP)/synth.key: FORCE
 	$(call stage_key,,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(TOP_SDC) views/cxe_pll_ss.lib flow/lingcod_cxe/config.mk flow/scripts/scan_swap.tcl,$(FLOW_SETTINGS))
@@ -180,11 +184,15 @@ $(TOP)/route.done: $(TOP)/route.key
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP)/final.key: FORCE | $(TOP)/route.done
-	$(call stage_key,$(TOP)/route.key,flow/scripts/top_final_rc.tcl flow/scripts/top_final_report.tcl)
+# The top's GDS takes in the routed slice's. The PLL is a hard macro with a
+# LEF and timing views only, so its cell stays empty in the GDS.
+TOP_GDS = ADDITIONAL_GDS=$(CURDIR)/$(SLICE_RESULTS)/6_final.gds 'GDS_ALLOW_EMPTY=cxe_pll|fakeram.*'
+
+$(TOP)/final.key: FORCE | $(TOP)/route.done $(SLICE)/final.done
+	$(call stage_key,$(TOP)/route.key $(SLICE)/final.key,flow/scripts/top_final_rc.tcl flow/scripts/top_final_report.tcl,$(TOP_GDS))
 
 $(TOP)/final.done: $(TOP)/final.key
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) do-finish do-gds $(TOP_GDS)
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final
