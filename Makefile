@@ -186,13 +186,14 @@ $(TOP)/route.done: $(TOP)/route.key
 
 # The top's GDS takes in the routed slice's. The PLL is a hard macro with a
 # LEF and timing views only, so its cell stays empty in the GDS.
-TOP_GDS = ADDITIONAL_GDS=$(CURDIR)/$(SLICE_RESULTS)/6_final.gds 'GDS_ALLOW_EMPTY=cxe_pll|fakeram.*'
+TOP_GDS_MERGED = $(CURDIR)/$(SLICE_RESULTS)/6_final.gds
+TOP_GDS_EMPTY = cxe_pll|fakeram.*
 
 $(TOP)/final.key: FORCE | $(TOP)/route.done $(SLICE)/final.done
-	$(call stage_key,$(TOP)/route.key $(SLICE)/final.key,flow/scripts/top_final_rc.tcl flow/scripts/top_final_report.tcl,$(TOP_GDS))
+	$(call stage_key,$(TOP)/route.key $(SLICE)/final.key,flow/scripts/top_final_rc.tcl flow/scripts/top_final_report.tcl,gds $(TOP_GDS_MERGED) empty $(TOP_GDS_EMPTY))
 
 $(TOP)/final.done: $(TOP)/final.key
-	$(TOP_ORFS) do-finish do-gds $(TOP_GDS)
+	$(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(TOP_GDS_MERGED) 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final
