@@ -276,3 +276,13 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (after 11 extra iterations)
      - 85,316 after the first pass
      - not read
+   * - top, global-route adjustment 0.5 on M2, 0.35 on M3, 0.15 above (runs/20_top_route_layers.rst)
+     - e467eae
+     - top
+     - global route; detailed route, second pass
+     - -86.6 (global route, host hub clock-gate enables)
+     - -221.0
+     - -98.5 after 4,614 buffers (tree stage, unchanged)
+     - 0 (after 14 extra iterations)
+     - 74,468 after the first pass, 16,177 after the second
+     - not read
