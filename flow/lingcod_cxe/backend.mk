@@ -27,6 +27,13 @@ export TOP_REPAIR_ITERATIONS = 150
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
 
+# DETAILED ROUTE
+# The flow's default writes the router's violation report every fifth pass,
+# so where the top's violations sit after its first passes was never read.
+# This writes the report after every pass (next to 5_route_drc.rpt), with the
+# flow's default end iteration; the top's route is judged from these reports.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_final_report.tcl
