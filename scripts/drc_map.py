@@ -67,9 +67,11 @@ def parse(path):
 
 
 def read_boxes(path):
-    """Die, block and blockage boxes from scripts/picture_boxes.tcl."""
+    """Die, block and blockage boxes and the cells' boxes (cells, taps)
+    from scripts/picture_boxes.tcl."""
     die = None
     outlines = []
+    cells = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -81,9 +83,37 @@ def read_boxes(path):
                 die = box
             elif kind in ("block", "blockage"):
                 outlines.append((kind, box))
+            elif kind in ("cell", "tap"):
+                cells.append(box)
+            else:
+                sys.exit(f"{path}:{number}: unknown kind {kind}")
     if die is None:
         sys.exit(f"{path}: no die line")
-    return die, outlines
+    return die, outlines, cells
+
+
+def overlap(box, x1, y1, x2, y2):
+    return max(0.0, min(box[2], x2) - max(box[0], x1)) * max(0.0, min(box[3], y2) - max(box[1], y1))
+
+
+def tile_utilization(cols, rows, tile, outlines, cells):
+    """Cell area over the area that blocks and blockages leave, per tile;
+    None where less than a tenth of the tile is free."""
+    used = [[0.0] * cols for _ in range(rows)]
+    for box in cells:
+        for row in range(int(box[1] // tile), int(box[3] // tile) + 1):
+            for col in range(int(box[0] // tile), int(box[2] // tile) + 1):
+                if 0 <= row < rows and 0 <= col < cols:
+                    used[row][col] += overlap(box, col * tile, row * tile, (col + 1) * tile, (row + 1) * tile)
+    result = [[None] * cols for _ in range(rows)]
+    for row in range(rows):
+        for col in range(cols):
+            x1, y1 = col * tile, row * tile
+            taken = sum(overlap(box, x1, y1, x1 + tile, y1 + tile) for _, box in outlines)
+            free = tile * tile - taken
+            if free > 0.1 * tile * tile:
+                result[row][col] = used[row][col] / free
+    return result
 
 
 def png(path, grid, scale, tile, outlines):
@@ -140,8 +170,9 @@ def main():
     args = parser.parse_args()
 
     outlines = []
+    cells = []
     if args.boxes:
-        die, outlines = read_boxes(args.boxes)
+        die, outlines, cells = read_boxes(args.boxes)
         args.die = (die[2], die[3])
     violations = parse(args.report)
     print(f"report {args.report}: {len(violations)} violations")
@@ -175,11 +206,26 @@ def main():
                 print(f"  {share:.0%} of the violations sit in {index} tiles ({index / (cols * rows):.1%} of the die)")
                 break
 
-    print(f"\nworst {args.top} tiles (lower left corner in um, count, main kinds)")
+    utilization = tile_utilization(cols, rows, args.tile, outlines, cells) if cells else None
+    def util_text(col, row):
+        if utilization is None or utilization[row][col] is None:
+            return "     -"
+        return f"{utilization[row][col]:6.1%}"
+    print(f"\nworst {args.top} tiles (lower left corner in um, count, cell utilization of the free area, main kinds)")
     tiles = sorted(kinds, key=lambda t: -grid[t[1]][t[0]])
     for col, row in tiles[:args.top]:
         main = ", ".join(f"{k} {n}" for k, n in kinds[(col, row)].most_common(3))
-        print(f"  ({col * args.tile:6.1f}, {row * args.tile:6.1f})  {grid[row][col]:6d}  {main}")
+        print(f"  ({col * args.tile:6.1f}, {row * args.tile:6.1f})  {grid[row][col]:6d}  {util_text(col, row)}  {main}")
+    if utilization is not None:
+        print("\nviolations by the tile's cell utilization")
+        bands = [(0.0, 0.4), (0.4, 0.5), (0.5, 0.6), (0.6, 0.7), (0.7, 0.8), (0.8, 10.0)]
+        for low, high in bands:
+            members = [(c, r) for r in range(rows) for c in range(cols)
+                       if utilization[r][c] is not None and low <= utilization[r][c] < high]
+            count = sum(grid[r][c] for c, r in members)
+            label = f"{low:.0%} to {high:.0%}" if high < 10 else f"{low:.0%} and more"
+            print(f"  {label:14s} {len(members):5d} tiles  {count:7d} violations  "
+                  f"{count / max(1, len(members)):8.1f} a tile")
 
     nets = Counter()
     for _, _, _, _, srcs in violations:
