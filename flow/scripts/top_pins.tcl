@@ -20,9 +20,35 @@ set pll_west [expr { [ord::dbu_to_microns [$pll_box xMin]] - 8.0 }]
 set pll_east [expr { [ord::dbu_to_microns [$pll_box xMax]] + 8.0 }]
 
 # NETWORK PINS
-# place_pin keeps a location inside the die unless told to force it to the boundary.
+# place_pin keeps a location inside the die unless told to force it to the
+# boundary, and it keeps the location as given, off the routing tracks. On
+# M4 to M7 a wire must run on a track and no shape may bend, so a wire that
+# joined a pin beside its track made a bent shape that no later pass could
+# mend: after the second pass of the top's detailed route of commit cd6292a,
+# 2,122 violations sat on the notch's west pin strip (865 of them M6 bent
+# shapes) and 123 on its south strip. Each bus therefore starts on a track of
+# its layer, and its pitch is a whole number of tracks.
+proc track_position { layer axis position } {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if { $axis == "x" } {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set first [lindex $tracks 0]
+  set pitch [expr { [lindex $tracks 1] - $first }]
+  set dbu [ord::microns_to_dbu $position]
+  set snapped [expr { $first + int(ceil(double($dbu - $first) / $pitch)) * $pitch }]
+  return [list [ord::dbu_to_microns $snapped] [ord::dbu_to_microns $pitch]]
+}
+
 proc place_bus { pins layer first step axis fixed pin_size } {
-  set position $first
+  lassign [track_position $layer $axis $first] position pitch
+  set tracks_per_step [expr { $step / $pitch }]
+  if { abs($tracks_per_step - round($tracks_per_step)) > 1e-6 } {
+    error "top_pins: the $layer pin pitch $step um is not a whole number of $pitch um tracks"
+  }
   foreach pin $pins {
     if { $axis == "x" } {
       set location [list $position $fixed]
