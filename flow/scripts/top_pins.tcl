@@ -23,11 +23,11 @@ set pll_east [expr { [ord::dbu_to_microns [$pll_box xMax]] + 8.0 }]
 # place_pin keeps a location inside the die unless told to force it to the
 # boundary, and it keeps the location as given, off the routing tracks. On
 # M4 to M7 a wire must run on a track and no shape may bend, so a wire that
-# joined a pin beside its track made a bent shape that no later pass could
-# mend: after the second pass of the top's detailed route of commit cd6292a,
-# 2,122 violations sat on the notch's west pin strip (865 of them M6 bent
-# shapes) and 123 on its south strip. Each bus therefore starts on a track of
-# its layer, and its pitch is a whole number of tracks.
+# joins a pin beside its track makes a bent shape: after the second pass of
+# the top's detailed route of commit cd6292a, 2,122 violations sat on the
+# notch's west pin strip (865 of them M6 bent shapes) and 123 on its south
+# strip. Each bus therefore starts on a track of its layer, and its pitch is a
+# whole number of tracks.
 proc track_position { layer axis position } {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
