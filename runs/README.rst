@@ -286,3 +286,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (after 14 extra iterations)
      - 74,468 after the first pass, 16,177 after the second
      - not read
+   * - top, detailed route read pass by pass on a new machine (runs/21_top_route_notch_pins.rst)
+     - 34888c7
+     - top
+     - global route; detailed route to pass 17, stopped
+     - -86.6 (global route, host hub clock-gate enables)
+     - -221.0
+     - -98.5 after 4,614 buffers (tree stage)
+     - 0 (after 14 extra iterations)
+     - 1,598 after pass 5 and 1,408 after pass 16, all but one on the notch's west pin strip
+     - not read
+   * - top, notch pins on their routing tracks (runs/21_top_route_notch_pins.rst)
+     - 38bd8e0
+     - top
+     - global route; detailed route running
+     - -49.6 (global route, host hub stage-1 clock-gate enable)
+     - -51.0
+     - -77.7 after 8,121 buffers (tree stage)
+     - 0 (after 13 extra iterations)
+     - running
+     - not read
