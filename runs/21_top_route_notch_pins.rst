@@ -117,7 +117,7 @@ Commit 38bd8e0 (the pin script of commit f0c54db) in a build folder of its own, 
 
 Stage times at four threads, beside the first route: placement 12.1 minutes, tree 16.6, global route 44.0. Mean insertion 901.5 ps at SS and 571.6 ps at FF (926.8 and 582.4 before). Global route: 0 overflow after 13 extra iterations, 2,700,481 um (+1.3%), M2 demand 641,536 tracks (30.9%), M3 955,478 (27.9%). After the stage's repair, setup is -49.6 ps on two endpoints (TNS -51.0 ps), the host hub's stage-1 clock-gate enable again, against -86.6 ps on nine.
 
-This build's detailed route started from its global route at fourteen threads (``make top-route TOP_SLICE_STAGE=abstract_cts NUM_CORES=14``, commit 38bd8e0). It was running when this record was written.
+This build's detailed route started from its global route at fourteen threads (``make top-route TOP_SLICE_STAGE=abstract_cts NUM_CORES=14``, commit 38bd8e0). Pin access took 5.6 minutes and pass 0 30.9 minutes (27.3 GB peak). Pass 0 left 70,903 violations against 74,468 with the pins off their tracks, and the router's table after it holds no Rect Only violation on any layer, against 224 on M4, 88 on M5 and 586 on M6 before; M6 shorts fell from 1,053 to 754, M6 metal spacing from 389 to 213 and V6 cut spacing from 66 to 29. Pass 1 left 13,924 violations in 42.2 minutes (28.7 GB peak), against 16,177: 239 of them on the notch's west pin strip, against 2,122 (M4 keep-out 44, M3 metal spacing 27, and no M6 Rect Only), 128 on its south strip (M5 metal spacing and V4 cut spacing at the pins, as before), and 6,443 in the host hub, which the first route cleared in passes 3 to 5. The route was in pass 2 when this record was written; its end, fill, GDS and sign-off are not part of it.
 
 A clock-gate split, tried and not kept
 --------------------------------------

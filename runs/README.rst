@@ -304,5 +304,5 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - -51.0
      - -77.7 after 8,121 buffers (tree stage)
      - 0 (after 13 extra iterations)
-     - running
+     - 70,903 after pass 0, 13,924 after pass 1 (239 on the notch's west pin strip); running
      - not read
