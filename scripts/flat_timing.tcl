@@ -172,6 +172,10 @@ foreach line [split $annotation "\n"] {
     if { [llength $pin] && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] } {
       continue
     }
+    # The clock tree's dummy loads (clkload*) leave their outputs on no net.
+    if { [llength $pin] && [llength [get_nets -quiet -of_objects $pin]] == 0 } {
+      continue
+    }
   }
   lappend missing $name
 }
