@@ -118,10 +118,14 @@ cut_rows_in 0 $north_edge $die_width $die_height
 
 # NOTCH
 # Its west edge keeps one channel from slice 2; its south edge is the middle
-# of the west spine, which leaves the spine 65 um tall below it.
+# of the west spine, which leaves the spine 65 um tall below it. Rows stop one
+# row short of its south edge: a row ending on that edge has its top rail
+# centred on it, half inside the notch's routing blockage, and pdngen leaves
+# that rail out (check_power_grid then found the row's cells and taps with no
+# VSS path).
 set notch_x [snap [expr { $column_x + $channel }] 0.054]
 set notch_y [snap [expr { $spine_low + $spine_notch }] 0.27]
-cut_rows_in $notch_x $notch_y $die_width $die_height
+cut_rows_in $notch_x [expr { $notch_y - 0.27 }] $die_width $die_height
 odb::dbBlockage_create $block [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
   [$die xMax] [$die yMax]
 block_routing $notch_x $notch_y $die_width $die_height M9
