@@ -43,21 +43,69 @@ proc track_position { layer axis position } {
   return [list [ord::dbu_to_microns $snapped] [ord::dbu_to_microns $pitch]]
 }
 
+# Supply straps on the pin's layer end in the pin strips (M5 on the south
+# edge, M6 on the west edge), and the buses took no notice of them: on the
+# placement of commit 38bd8e0, 14 M5 pins overlapped a VDD strap and 15 M6
+# pins a VSS strap, each a short to a supply, and after pass 8 of its route
+# 40 of the 80 violations left lay between such pins, their wires and the
+# straps. A slot whose pin, widened by the layer's spacing and two tracks,
+# overlaps a strap is skipped.
+proc strap_boxes { layer_name } {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] != $layer_name } {
+          continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 proc place_bus { pins layer first step axis fixed pin_size } {
   lassign [track_position $layer $axis $first] position pitch
   set tracks_per_step [expr { $step / $pitch }]
   if { abs($tracks_per_step - round($tracks_per_step)) > 1e-6 } {
     error "top_pins: the $layer pin pitch $step um is not a whole number of $pitch um tracks"
   }
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set clearance [expr { [$tech_layer getSpacing] + 2 * [ord::microns_to_dbu $pitch] }]
+  set straps [strap_boxes $layer]
+  lassign $pin_size size_x size_y
+  set half_x [expr { [ord::microns_to_dbu $size_x] / 2 + $clearance }]
+  set half_y [expr { [ord::microns_to_dbu $size_y] / 2 + $clearance }]
+  set skipped 0
   foreach pin $pins {
-    if { $axis == "x" } {
-      set location [list $position $fixed]
-    } else {
-      set location [list $fixed $position]
+    while 1 {
+      if { $axis == "x" } {
+        set location [list $position $fixed]
+      } else {
+        set location [list $fixed $position]
+      }
+      set x [ord::microns_to_dbu [lindex $location 0]]
+      set y [ord::microns_to_dbu [lindex $location 1]]
+      set clash 0
+      foreach box $straps {
+        lassign $box x_low y_low x_high y_high
+        if { $x + $half_x > $x_low && $x - $half_x < $x_high && $y + $half_y > $y_low && $y - $half_y < $y_high } {
+          set clash 1
+          break
+        }
+      }
+      if { !$clash } {
+        break
+      }
+      incr skipped
+      set position [expr { $position + $step }]
     }
     place_pin -pin_name [get_name $pin] -layer $layer -location $location -pin_size $pin_size
     set position [expr { $position + $step }]
   }
+  utl::info FLW 931 "top_pins: [llength $pins] pins on $layer, $skipped slots skipped beside supply straps"
 }
 
 set net_out [get_ports {net_out_* eng_clk_notch}]
