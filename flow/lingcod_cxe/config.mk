@@ -17,6 +17,13 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE :=
+# Yosys recodes the configuration decoder's state machine, and sign-off's rtl
+# check on the routed top of commit 38bd8e0 then found 3,735 of 34,315
+# registers' next states unmatched or different behind it. Without the FSM
+# pass the state keeps its RTL encoding and names, and with the arbiters' turn
+# counters listed as retimed in the sign-off configuration the check passed on a
+# trial floorplan of that RTL.
+export SYNTH_ARGS = -nofsm
 
 # MACROS
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/cxe_slice/abstract
