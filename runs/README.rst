@@ -306,3 +306,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (after 13 extra iterations)
      - 70,903 after pass 0, 13,924 after pass 1 (239 on the notch's west pin strip); running
      - not read
+   * - top routed to GDS and its first sign-off by groups (runs/22_top_first_signoff.rst)
+     - 38bd8e0 (build), 7003c24 (route and final stage)
+     - top
+     - detailed route, fill, GDS; sign-off by groups (DRC and LVS stopped); flat timing and clock report
+     - -440.3 in sign-off (scan input into the lock synchronizer), -724.9 flat (engine clock outputs)
+     - -31,034.7 flat, func
+     - -175.9 at FF in sign-off, -218.8 at FF flat (func)
+     - 0
+     - 2 after pass 60; sign-off's routing check: those 2 and 29 pin-to-strap shorts
+     - not read
+   * - slice sign-off on this machine's slice build (run cxe_slice)
+     - 34888c7 (build; flow and RTL of 5c1f033)
+     - slice
+     - full sign-off
+     - met (slack 36 of 36)
+     -
+     - met
+     - 0
+     - 0; DRC and LVS pass
+     - not read
