@@ -8,6 +8,15 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# REPAIR MARGINS
+# Repair after global route left no slew miss on its own estimate, yet the
+# routed top of commit 38bd8e0 had 902 pins over the 320 ps limit at SS in
+# sign-off's extraction (runs/22_top_first_signoff.rst), worst 793 ps on a
+# slice pin buffer's input. Both repairs of this stage aim 30% under the limit
+# and 20% under the capacitance limit.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
+
 # SLICE PIN BUFFERS
 # A net that reaches the same pin of several slices has all its pins on one
 # line, the slice row's spine edge, so its Steiner tree ran along the row of

@@ -136,14 +136,18 @@ module cxe_clocks (
 
   // ENGINE RESET
   // eng_rst_n enters through the first stage on the gated clock, so its
-  // assertion reaches the engine on a clock edge.
+  // assertion reaches the engine on a clock edge. The port gating takes the
+  // same second stage as the engine: a copy flop fed from the first stage
+  // could resolve a metastable first stage on another edge than q.
   cxe_reset_sync u_engine_reset_sync (
     .clk     (clk_eng),
     .clear_n (engine_clear_n),
     .d       (eng_rst_n),
     .q       (eng_rst_n_sync),
-    .q_copy  (port_rst_n)
+    .q_copy  ()
   );
+
+  assign port_rst_n = eng_rst_n_sync;
 
   // NEIGHBOUR CLOCKS
   cxe_clock_buffer u_west_buffer (
