@@ -73,10 +73,13 @@ logged_lengths() {
   sed -n 's/.*FLW-0921\] chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' "$1"
 }
 
-# Segments of top flops ahead of a slice pin, one "chain flops slice_chain
-# balanced_length" line each.
+# Top flops around a slice chain, one "chain flops_ahead slice_chain
+# flops_behind balanced_length" line each. Logs written before the chains
+# got a flop behind the slice's scan_out have none behind.
 logged_segments() {
-  sed -n 's/.*FLW-0923\] chain \([0-9]*\): \([0-9]*\) flops ahead of .*\/scan_in\[\([0-9]*\)\], \([0-9]*\) with its chain.*/\1 \2 \3 \4/p' "$1"
+  sed -n \
+    -e 's/.*FLW-0923\] chain \([0-9]*\): \([0-9]*\) flops ahead of .*\/scan_in\[\([0-9]*\)\] and \([0-9]*\) behind its scan_out, \([0-9]*\) with its chain.*/\1 \2 \3 \4 \5/p' \
+    -e 's/.*FLW-0923\] chain \([0-9]*\): \([0-9]*\) flops ahead of .*\/scan_in\[\([0-9]*\)\], \([0-9]*\) with its chain.*/\1 \2 \3 0 \4/p' "$1"
 }
 
 # NETLIST
@@ -225,7 +228,7 @@ case $level in
     slice_chains=$(wc -l < "$out/slice_logged.txt")
     awk -v own=$own -v slice_chains=$slice_chains -v chains=$chains '
       FILENAME == ARGV[1] { slice[$1] = $2; next }
-      FILENAME == ARGV[2] { segment[$1] = $2; slice_chain[$1] = $3; balanced[$1] = $4; next }
+      FILENAME == ARGV[2] { segment[$1] = $2 + $4; slice_chain[$1] = $3; balanced[$1] = $5; next }
       { print }
       END {
         for (chain = own; chain < chains; chain++) {

@@ -8,14 +8,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# REPAIR MARGINS
-# Repair after global route left no slew miss on its own estimate, yet the
-# routed top of commit 38bd8e0 had 902 pins over the 320 ps limit at SS in
-# sign-off's extraction (runs/22_top_first_signoff.rst), worst 793 ps on a
-# slice pin buffer's input. Both repairs of this stage aim 30% under the limit
-# and 20% under the capacitance limit.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 20
+# CLOCK LAYERS
+# The tree and its levelling are balanced on an M5 wire estimate, yet the
+# routed top of commit 38bd8e0 carried 87% of its clock wire on M2 and M3
+# (24% and 63% of 1.13 m in its DEF), at about twice M5's resistance. Its
+# register arrivals spread 227 ps after routing against 96 ps at the tree
+# stage, and its worst hold path at FF went through four wire-repair buffers
+# on M2 and M3 (236 ps of skew). Clock nets are routed on M4 to M7.
+set_routing_layers -clock M4-M7
 
 # SLICE PIN BUFFERS
 # A net that reaches the same pin of several slices has all its pins on one
@@ -84,6 +84,16 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design_helper
 set_case_analysis 0 $test_ports
+
+# REPAIR MARGINS
+# Repair after global route left no slew miss on its own estimate, yet the
+# routed top of commit 38bd8e0 had 902 pins over the 320 ps limit at SS in
+# sign-off's extraction (runs/22_top_first_signoff.rst), worst 793 ps on a
+# slice pin buffer's input. The repair after global route aims 30% under the
+# slew limit and 20% under the capacitance limit. Set here, the margins took
+# the repair above from 3 to over 35 minutes.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
 
 detailed_placement
 check_placement -verbose

@@ -92,6 +92,53 @@ if { [llength $own_ports] == 0 || [llength $scan_flops] == 0 } {
   utl::error FLW 920 "nothing to stitch: [llength $own_ports] free scan_in ports, [llength $scan_flops] scan flops"
 }
 
+# CHAIN ENDS
+# The scan ports sit on the south edge beside the PLL, where the only top
+# flops are the reference domain's. Chains that began or ended across the die
+# missed the func port budget on the routed top of commit 38bd8e0
+# (runs/22_top_first_signoff.rst): -440 ps from scan_in[0] into a reference
+# flop and -468 ps from a slice chain's end to its scan_out port. Every chain
+# therefore starts and ends on the engine-domain flop nearest each of its two
+# ports, so that only flop-to-flop links, with a whole cycle, cross the die.
+proc scan_port_xy { block name } {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc scan_nearest_end { x y } {
+  upvar 1 scan_flops scan_flops taken taken first_stage_pattern first_stage_pattern
+  set best ""
+  foreach flop $scan_flops {
+    lassign $flop flop_x flop_y inst
+    set name [$inst getName]
+    if { [info exists taken($inst)] || [string match u_clocks.* $name] || [string match $first_stage_pattern $name] } {
+      continue
+    }
+    set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 925 "no scan flop left for a chain end"
+  }
+  set taken($best) 1
+  return [list $best $best_distance]
+}
+
+array set taken {}
+array set chain_head {}
+array set chain_tail {}
+set end_reach 0
+foreach index [concat $own_ports [lmap entry $block_pins { lindex $entry 0 }]] {
+  lassign [scan_nearest_end {*}[scan_port_xy $block "scan_in\[$index\]"]] chain_head($index) reach
+  set end_reach [expr { max($end_reach, $reach) }]
+  lassign [scan_nearest_end {*}[scan_port_xy $block "scan_out\[$index\]"]] chain_tail($index) reach
+  set end_reach [expr { max($end_reach, $reach) }]
+}
+utl::info FLW 926 "[array size chain_head] chains start and end beside their ports, the farthest end [format %.1f [ord::dbu_to_microns $end_reach]] um from its port"
+
 # SEGMENT LENGTH
 set segment_length 0
 if { [llength $block_pins] > 0 } {
@@ -102,7 +149,7 @@ if { [llength $block_pins] > 0 } {
   set chain_count [expr { [llength $own_ports] + [llength $block_pins] }]
   set total_flops [expr { [llength $scan_flops] + [llength $block_pins] * $block_chain_flops }]
   set target [expr { ($total_flops + $chain_count - 1) / $chain_count }]
-  set segment_length [expr { max(0, $target - $block_chain_flops) }]
+  set segment_length [expr { max(0, $target - $block_chain_flops - 2) }]
 }
 
 # SEGMENTS AHEAD OF BLOCK PINS
@@ -110,7 +157,6 @@ if { [llength $block_pins] > 0 } {
 # flop left, and on the same clock net as long as that net has flops left.
 set die [$block getDieArea]
 set penalty [expr { 2 * ([$die dx] + [$die dy]) }]
-array set taken {}
 foreach entry $block_pins {
   lassign $entry index pin
   if { $segment_length == 0 } {
@@ -177,14 +223,27 @@ foreach entry $block_pins {
 
   set previous [$pin getNet]
   $pin disconnect
-  foreach flop $segment {
-    set inst [lindex $flop 2]
+  foreach inst [concat [list $chain_head($index)] [lmap flop $segment { lindex $flop 2 }]] {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
   $pin connect $previous
+
+  # The block's scan_out pin moves to a net of its own into the tail flop,
+  # and the port moves to the tail's QN net.
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set out_net [$out_port getNet]
+  set tail_net [odb::dbNet_create $block "scan_tail_$index"]
+  foreach out_pin [$out_net getITerms] {
+    $out_pin disconnect
+    $out_pin connect $tail_net
+  }
+  [$chain_tail($index) findITerm SI] connect $tail_net
+  $out_port disconnect
+  odb::dbNet_destroy $out_net
+  $out_port connect [[$chain_tail($index) findITerm QN] getNet]
   set clock_nets [llength [lsort -unique [lmap flop $segment { lindex $flop 3 }]]]
-  utl::info FLW 923 "chain $index: $segment_length flops ahead of [[$pin getInst] getName]/[[$pin getMTerm] getName], [expr { $segment_length + $block_chain_flops }] with its chain ([format %.1f [ord::dbu_to_microns $radius]] um from the pin, clock nets $clock_nets)"
+  utl::info FLW 923 "chain $index: [expr { $segment_length + 1 }] flops ahead of [[$pin getInst] getName]/[[$pin getMTerm] getName] and 1 behind its scan_out, [expr { $segment_length + $block_chain_flops + 2 }] with its chain ([format %.1f [ord::dbu_to_microns $radius]] um from the pin, clock nets $clock_nets)"
 }
 
 # OWN CHAIN ORDER
@@ -237,6 +296,7 @@ set chain_length [expr { ([llength $flops] + $chains - 1) / $chains }]
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set index [lindex $own_ports $chain]
   set members [lrange $flops [expr { $chain * $chain_length }] [expr { ($chain + 1) * $chain_length - 1 }]]
+  set members [concat [list $chain_head($index)] $members [list $chain_tail($index)]]
   if { [string match $first_stage_pattern [[lindex $members end] getName]] } {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
