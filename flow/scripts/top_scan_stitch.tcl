@@ -92,6 +92,30 @@ if { [llength $own_ports] == 0 || [llength $scan_flops] == 0 } {
   utl::error FLW 920 "nothing to stitch: [llength $own_ports] free scan_in ports, [llength $scan_flops] scan flops"
 }
 
+# PORT BUFFERS
+# Placement buffers the net from a scan_in port to its slice pin along the
+# way to the slice. With the chain's first flop beside the port, that chain
+# of buffers only adds a detour, so it is removed back to the port's own net.
+proc scan_port_net { pin } {
+  set net [$pin getNet]
+  $pin disconnect
+  while { [llength [$net getBTerms]] == 0 } {
+    if { [llength [$net getITerms]] != 1 } {
+      utl::error FLW 927 "net [$net getName] on the way to a scan_in port has other pins"
+    }
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      utl::error FLW 928 "[$inst getName] drives a slice scan_in pin and is not a buffer"
+    }
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+  return $net
+}
+
 # CHAIN ENDS
 # The scan ports sit on the south edge beside the PLL, where the only top
 # flops are the reference domain's. Chains that began or ended across the die
@@ -221,8 +245,7 @@ foreach entry $block_pins {
     set taken($inst) 1
   }
 
-  set previous [$pin getNet]
-  $pin disconnect
+  set previous [scan_port_net $pin]
   foreach inst [concat [list $chain_head($index)] [lmap flop $segment { lindex $flop 2 }]] {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
