@@ -194,6 +194,8 @@ module lingcod_cxe_tb;
   logic [7:0] expect_report [8][$];
   host_beat_t status_expect [$];
   int commands_outstanding = 0;
+  bit flush_owed = 0;                           // a FLUSH is accepted and its status not yet sent
+  logic [1:0] flush_owed_context;
   real send_expect [longint];
   real send_got [longint];
   real recv_expect [longint];
@@ -556,6 +558,7 @@ module lingcod_cxe_tb;
     end
     status_expect.delete();
     commands_outstanding = 0;
+    flush_owed = 0;
     send_expect.delete();
     send_got.delete();
     recv_expect.delete();
@@ -583,6 +586,10 @@ module lingcod_cxe_tb;
     host_beats_taken++;
     if (beat.user) begin
       commands_outstanding++;
+      if (beat.data[3:0] == OP_FLUSH) begin
+        flush_owed = 1;
+        flush_owed_context = beat.data[17:16];
+      end
       if (!vector_mode) begin
         status_expect.push_back(beat);
       end
@@ -733,6 +740,7 @@ module lingcod_cxe_tb;
     int expected;
     statuses_seen++;
     commands_outstanding--;
+    flush_owed = 0;
     if (vector_mode) begin
       if (vector_status.size() == 0) begin
         fail($sformatf("status beat not in the expected list: %h", data[175:0]));
@@ -826,6 +834,10 @@ module lingcod_cxe_tb;
       if (tag[2:1] == ROW_RUN_END) begin
         reports_seen++;
         vector_reports_seen[slice]++;
+      end
+      // A FLUSH status follows the last flush row of every slice.
+      if (tag[2:1] == ROW_FLUSH && !(flush_owed && ctx == flush_owed_context)) begin
+        fail($sformatf("flush row of context %0d from slice %0d with no FLUSH of that context owed", ctx, slice));
       end
       if (vector_mode) begin
         vector_rows_seen[slice]++;
@@ -1713,6 +1725,54 @@ module lingcod_cxe_tb;
     settle(4000, "after ref_rst_n");
     flush_after_reset();
     quick_loopback_check(8'd4, "after ref_rst_n");
+
+    for (int late = 0; late < 8; late++) begin
+      reset_during_flush(3'(late));
+    end
+  endtask
+
+  // A flush of 40 entries in every slice is cut short by eng_rst_n. A new FLUSH and 36 records for the late
+  // slice are offered through the reset, so the other slices finish at once on empty tables and the status
+  // must wait for the late slice's flush rows.
+  task automatic reset_during_flush(logic [2:0] late);
+    flit_record_t records [$];
+    int engine_edges;
+    configure(8'd4, 32'h0, 4'b0001);
+    host_out_ready_pct = 100;
+    for (int s = 0; s < 8; s++) begin
+      records.delete();
+      repeat (40) records.push_back(net_record(3'(s), 2'd0, cfg_seed, 0));
+      push_flits(cfg_rank, 8'd12, 3'(s), 1'b0, records, 0);
+    end
+    settle(6000, "receive before the cut flush");
+    push_command(OP_FLUSH, 2'd0, 1'b0, 8'h00, 8'h00, 32'h0, int'(RESULT_OK));
+    while (host_q.size() > 0) begin
+      @(posedge eng_clk);
+    end
+    wait_edges(40);
+
+    @(posedge eng_clk);
+    assert_resets(0, 1);
+    engine_edges = 0;
+    while (engine_edges < ENG_RESET_CYCLES) begin
+      @(posedge eng_clk);
+      engine_edges++;
+      if (engine_edges == 6) begin
+        #(DRIVE_DELAY_NS + 0.1);
+        host_q.delete();
+        net_q.delete();
+        push_command(OP_FLUSH, 2'd0, 1'b0, 8'h00, 8'h00, 32'h0, int'(RESULT_OK));
+        records.delete();
+        repeat (36) records.push_back(net_record(late, 2'd0, 32'h0, 0));
+        push_flits(8'h00, 8'd13, late, 1'b0, records, 0);
+        restart_drivers();
+      end
+    end
+    #(DRIVE_DELAY_NS + 0.2);
+    eng_rst_n = 1'b1;
+    wait_commands(4000, $sformatf("flush after the cut flush, late slice %0d", late));
+    settle(4000, "after the cut flush");
+    flush_after_reset();
   endtask
 
   // The flit offered through a reset carries no last-of-run, so its records stay in the receive table until flushed.
