@@ -1565,16 +1565,24 @@ module lingcod_cxe_tb;
     blocked_slice_ahead(3'd5, 3'd3);
     blocked_slice_ahead(3'd6, 3'd7);
     blocked_slice_ahead(3'd7, 3'd6);
+    blocked_slice_ahead(3'd0, 3'd2, 1);
+    blocked_slice_ahead(3'd2, 3'd0, 1);
+    blocked_slice_ahead(3'd3, 3'd4, 1);
+    blocked_slice_ahead(3'd5, 3'd3, 1);
+    blocked_slice_ahead(3'd6, 3'd7, 1);
+    blocked_slice_ahead(3'd7, 3'd6, 1);
     flush_contexts(4'b0001, 8000);
     settle(4000, "blocked slice flush");
     check_totals();
   endtask
 
   // Three flits of one key for the blocked slice fill its two flit slots and hold the third in the branch
-  // queue, because a key that hits every record merges once every four cycles. The one-record last-of-run
-  // flit for the free slice of the same branch follows it at once. The order of flits for different slices
-  // on net_in is left open, so the report time is printed and not judged.
-  task automatic blocked_slice_ahead(logic [2:0] blocked, logic [2:0] free);
+  // queue, because a key that hits every record merges once every four cycles. Fourteen records fill a flit,
+  // because the first key takes four bytes. The one-record last-of-run flit for the free slice of the same
+  // branch follows it at once. With lead set, a one-record flit for the free slice goes between the second and
+  // third blocked flits. The order of flits for different slices on net_in is left open, so the report time
+  // is printed and not judged.
+  task automatic blocked_slice_ahead(logic [2:0] blocked, logic [2:0] free, bit lead = 0);
     flit_record_t records [$];
     flit_record_t record;
     longint limit;
@@ -1583,8 +1591,12 @@ module lingcod_cxe_tb;
     record.mask = 4'b0001;
     record.values = {48'h0, small_bf16(1)};
     records.delete();
-    repeat (15) records.push_back(record);
-    repeat (3) push_flits(cfg_rank, 8'd20, blocked, 1'b0, records, 0);
+    repeat (14) records.push_back(record);
+    repeat (2) push_flits(cfg_rank, 8'd20, blocked, 1'b0, records, 0);
+    if (lead) begin
+      push_flits(cfg_rank, 8'd20, free, 1'b0, '{net_record(free, 2'd0, cfg_seed, 1)}, 0);
+    end
+    push_flits(cfg_rank, 8'd20, blocked, 1'b0, records, 0);
     records.delete();
     records.push_back(net_record(free, 2'd0, cfg_seed, 1));
     timed_slice = free;
@@ -1596,7 +1608,10 @@ module lingcod_cxe_tb;
     while (timed_report_edge < 0 && edge_count < limit) begin
       @(posedge eng_clk);
     end
-    if (timed_report_edge >= 0) begin
+    if (timed_report_edge >= 0 && lead) begin
+      $display("bench recv_aggregate: slice %0d report %0d cycles after its flit, behind flits for slice %0d and one of its own",
+               free, timed_report_edge - timed_flit_edge, blocked);
+    end else if (timed_report_edge >= 0) begin
       $display("bench recv_aggregate: slice %0d report %0d cycles after its flit, behind flits for slice %0d",
                free, timed_report_edge - timed_flit_edge, blocked);
     end
