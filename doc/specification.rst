@@ -601,7 +601,7 @@ The reference model writes the test cases, and the self-checking top-level testb
    * - ``vectors``
      - the model's cases: basic, evictions, packing, receive, loopback, config, arithmetic and short runs.
    * - ``resets``
-     - power-up with both resets low, ``eng_rst_n`` alone and ``ref_rst_n`` alone in mid-traffic, and an access in the first cycle after each reset ends. No transfer is accepted in reset and none is lost outside it.
+     - power-up with both resets low, ``eng_rst_n`` alone and ``ref_rst_n`` alone in mid-traffic, and an access in the first cycle after each reset ends, and ``eng_rst_n`` during a flush of each slice in turn, with a new FLUSH waiting. No transfer is accepted in reset and none is lost outside it, and a flush row comes only while a FLUSH of its context still owes its status.
    * - ``reset_min``
      - each reset at its minimum length, alone and together, from a random start state, with the assertion swept over every cycle of the clock-good transfer.
    * - ``config_flush``
