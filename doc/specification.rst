@@ -380,7 +380,7 @@ The slice outline follows from its SRAM and cell area at 53% utilization.
 
 The cell area is 2.4 times the first estimate of 3,200 um2.
 
-The RTL is frozen at commit 83f732e, and the outline is fixed with it. At that commit the slice synthesizes to 46,186 cells and 11,201 um2 with its SRAMs, and the routed slice of commit 12b0842 (sign-off run cxe_slice) holds 7,663 um2 of cells besides the 5,115 um2 of SRAMs, 12,778 um2 or 52.6% of the 24,275 um2 core. The 131.76 x 186.84 um slice outline therefore stands, and so does the die below: 796.80 x 511.92 um less the 367.45 x 255.96 um notch, 313,845 um2 (``die_area_um2``).
+The RTL is frozen at commit 83f732e, and the outline is fixed with it. One change followed, for the crossings check: the port gating takes the engine reset synchronizer's second stage, so that its first stage feeds one flop (commit 1cef5ba). At that commit the slice synthesizes to 46,186 cells and 11,201 um2 with its SRAMs, and the routed slice of commit 12b0842 (sign-off run cxe_slice) holds 7,663 um2 of cells besides the 5,115 um2 of SRAMs, 12,778 um2 or 52.6% of the 24,275 um2 core. The 131.76 x 186.84 um slice outline therefore stands, and so does the die below: 796.80 x 511.92 um less the 367.45 x 255.96 um notch, 313,845 um2 (``die_area_um2``).
 
 Arrangement
 ~~~~~~~~~~~

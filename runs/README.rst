@@ -326,3 +326,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0
      - 0; DRC and LVS pass
      - not read
+   * - DRC and LVS of the routed top (run lingcod-decks-old, runs/23_top_rebuild_global_route.rst)
+     - 38bd8e0 (build)
+     - top
+     - sign-off drc and lvs
+     -
+     -
+     -
+     -
+     - sign-off drc: 88 markers in five rules, all on the notch pins over straps; lvs: those pins' shorts
+     - not read
+   * - top rebuilt to global route (runs/23_top_rebuild_global_route.rst)
+     - 0bba32c
+     - top
+     - global route
+     - -106.0 after repair (global route, host-out far sink); -87.9 after the tree
+     -
+     - -57.9 after 10,181 buffers (tree stage)
+     - 0 (2,663,461 um)
+     -
+     - not read
