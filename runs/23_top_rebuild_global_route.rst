@@ -86,6 +86,7 @@ Other findings
 
 - The engine clock outputs' -724.9 ps in the first sign-off is their falling edge. The constraints hold both edges of the output to the rising edge of ``clk_eng``, so the fall, which starts half a period later, is checked half a period early. With each edge held to the edge that launches it, our probe of the tree stage reads -227.1 ps at SS. That is the insertion miss itself. The constraint change waits for the next top synthesis, since the constraints file is part of every stage's inputs.
 - Gate-level runs: the top's gate-level bench simulates the slices as RTL. The slice's merge pipeline, merge tables and record queue enable their assertions from ``unit_rst_n``, a register without reset that follows the slice's reset port one edge late. So on the first engine edge after power-up, at 617 ns, a slice whose ``unit_rst_n`` started at 1 checks state that no reset has cleared yet. The RTL bench without assertions passes from all ones and three random starts (40 of 40). A change that also gates those assertions with the slice's reset port passed gatesim 20 of 20 on the netlists of commit 38bd8e0 in a scratch copy. It changes the frozen slice RTL, though not its netlist, and so waits for the next slice build.
+- Hold after the tree is bound by port registers. On the rebuild's tree stage at FF (our own probe, placement parasitics), ``net_in`` port registers such as ``u_net_in_steer.port_data[500]`` miss by 68 ps. They are clocked 95 ps after the mean arrival that their input delay counts from, and repair gave each path two BUFx2 of 12 ps. Every HB delay cell (HB1xp67 to HB4xp67) matches the ``*xp*`` pattern in the flow's don't-use list, so repair has no delay cell. Freeing them changes the flow's settings, which every stage's inputs include, so it waits for the next top synthesis.
 - Mutants: the bench's flush-row check and a reset during a flush of each slice catch the flush-scan reset mutant. ``signoff run --only bench,mutants`` on commit 82960e3 (run t7_top_mutants): bench 14 of 14, mutants 90% of all (27 of 30) and 90% of control (18 of 20, 85% before). Five survivors are left, and ``signoff/pending`` explains each.
 
 Not run
