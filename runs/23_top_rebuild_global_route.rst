@@ -79,7 +79,7 @@ Top register clock arrival at SS and FF, one corner a session, on the placement 
      - 568.5 to 758.1
      - 189.6
 
-Routing the clock higher took 68 ps off the latest register, but the spread on the global-route estimate is still twice that of the tree stage. The registers at the spine's west end (x below 100 um, y 150 to 200 um) arrive 174 ps later on the global-route estimate than on the placement estimate, against a median of 17 ps over all 34,227 registers. The trunk to the far west is longer than the M5 estimate that the levelling pads were counted on. Levelling again on global-route parasitics is the next step. It was not done here.
+Routing the clock higher took 68 ps off the latest register, but the spread on the global-route estimate is still twice that of the tree stage. The registers at the spine's west end (x below 100 um, y 150 to 200 um) arrive 174 ps later on the global-route estimate than on the placement estimate, against a median of 17 ps over all 34,227 registers. The trunk to the far west is longer than the M5 estimate that the levelling pads were counted on. On a copy of the global-route database, we ran the levelling again on global-route parasitics, with the new pads left without parasitics (our own probe at SS). It took the registers to 1,066.4 to 1,147.1 ps, a spread of 80.7 ps, but it raised their mean from 949.4 to 1,098.5 ps with 2,994 more pads, about 150 ps past the slices' flops. So the far-west branches must get faster, because slowing the others down does not work. That change was not made.
 
 Other findings
 --------------
