@@ -89,7 +89,12 @@ Other findings
 - Hold after the tree is bound by port registers. On the rebuild's tree stage at FF (our own probe, placement parasitics), ``net_in`` port registers such as ``u_net_in_steer.port_data[500]`` miss by 68 ps. They are clocked 95 ps after the mean arrival that their input delay counts from, and repair gave each path two BUFx2 of 12 ps. Every HB delay cell (HB1xp67 to HB4xp67) matches the ``*xp*`` pattern in the flow's don't-use list, so repair has no delay cell. Freeing them changes the flow's settings, which every stage's inputs include, so it waits for the next top synthesis.
 - Mutants: the bench's flush-row check and a reset during a flush of each slice catch the flush-scan reset mutant. ``signoff run --only bench,mutants`` on commit 82960e3 (run t7_top_mutants): bench 14 of 14, mutants 90% of all (27 of 30) and 90% of control (18 of 20, 85% before). Five survivors are left, and ``signoff/pending`` explains each.
 
+Detailed-route trial
+--------------------
+
+To see whether the clock on M4 to M7 costs routability, we started a detailed route of a copy of the rebuild's global route at ten threads and stopped it at the end of the session. Its first pass left 73,523 violations in 40 minutes (M2 eolKeepOut 17,667, M2 shorts 4,212, M4 shorts 3,444), against 70,903 in 33 minutes at fourteen threads for the build of commit 38bd8e0. M4 to M6 carry a few hundred more and M2 a few hundred fewer. The routed top of commit 38bd8e0 came down to 2 violations from a similar start.
+
 Not run
 -------
 
-Detailed route, fill and GDS of the rebuild; its sign-off and own checks. The constraint audit (clocks, sdc, constrained, exceptions) of the routed top of commit 38bd8e0 was started again at ten threads and had not ended when this record was written.
+Detailed route to the end, fill and GDS of the rebuild; its sign-off and own checks. The constraint audit (clocks, sdc, constrained, exceptions) of the routed top of commit 38bd8e0 was started again at ten threads and had not ended when this record was written.
