@@ -344,5 +344,5 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      -
      - -57.9 after 10,181 buffers (tree stage)
      - 0 (2,663,461 um)
-     -
+     - 73,523 after pass 0 of a trial on a copy, stopped
      - not read
