@@ -24,11 +24,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # CASE ANALYSIS
 # test_mode and scan_en come from top pins that the tester holds in each mode.
+# In the slice test_mode drives only the SE pins of the clock gates. The timer
+# passes no clock edge through a gate whose SE is held at 1, so in shift it is
+# left free: every gate then passes the test clock, as SE at 1 does on silicon,
+# and the pin is timed as a data input against the gates.
 if {$cxe_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 }
 

@@ -4,6 +4,7 @@ module cxe_merge_pipeline
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        check_rst_n,        // the slice's reset port, for the checks only
   input  logic                        test_mode,
   input  logic [SLICE_BITS-1:0]       slice_id,
   input  logic                        record_valid,
@@ -516,6 +517,7 @@ module cxe_merge_pipeline
   cxe_merge_table u_send_table (
     .clk                (clk),
     .rst_n              (rst_n),
+    .check_rst_n        (check_rst_n),
     .test_mode          (test_mode),
     .read_enable        (r_op.valid & ~r_op.receive & (r_op.kind != KIND_MARKER)),
     .read_index         (r_op.index),
@@ -538,6 +540,7 @@ module cxe_merge_pipeline
   cxe_merge_table u_receive_table (
     .clk                (clk),
     .rst_n              (rst_n),
+    .check_rst_n        (check_rst_n),
     .test_mode          (test_mode),
     .read_enable        (r_op.valid & r_op.receive & (r_op.kind != KIND_MARKER)),
     .read_index         (r_op.index),
@@ -592,7 +595,7 @@ module cxe_merge_pipeline
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && latency_tracking && w_op.valid && w_op.tracked && !latency_contended) begin
+    if (rst_n && check_rst_n && latency_tracking && w_op.valid && w_op.tracked && !latency_contended) begin
       assert (latency_age <= 4'(LATENCY_LIMIT));
     end
   end

@@ -4,6 +4,7 @@ module cxe_merge_table
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   check_rst_n,       // the slice's reset port, for the checks only
   input  logic                   test_mode,
   input  logic                   read_enable,
   input  logic [INDEX_BITS-1:0]  read_index,
@@ -86,7 +87,7 @@ module cxe_merge_table
 
   // Reads and writes of one table fall in opposite cycles.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       assert (!(read_enable && write_sram));
     end
   end

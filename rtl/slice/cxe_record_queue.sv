@@ -4,6 +4,7 @@ module cxe_record_queue
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        check_rst_n,        // the slice's reset port, for the checks only
   input  logic                        test_mode,
   input  logic                        record_valid,
   input  logic [RECORD_PORT_BITS-1:0] record_data,
@@ -130,7 +131,7 @@ module cxe_record_queue
 
   // The sender never holds more records than the queue can take.
   always_ff @(posedge clk) begin
-    if (rst_n && port_valid && head_full && stored == COUNT_BITS'(STORE_DEPTH)) begin
+    if (rst_n && check_rst_n && port_valid && head_full && stored == COUNT_BITS'(STORE_DEPTH)) begin
       assert (pop);
     end
   end

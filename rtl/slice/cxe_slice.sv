@@ -45,6 +45,9 @@ module cxe_slice
     unit_rst_n <= rst_n;
   end
 
+  // unit_rst_n has no reset and holds any value before the first edge, so the
+  // units' assertions are armed by the reset port as well (check_rst_n).
+
   always_ff @(posedge clk) begin
     slice_id_reg <= slice_id;
     local_rank_reg <= local_rank;
@@ -61,6 +64,7 @@ module cxe_slice
   cxe_record_queue u_record_queue (
     .clk              (clk),
     .rst_n            (unit_rst_n),
+    .check_rst_n      (rst_n),
     .test_mode        (test_mode),
     .record_valid     (record_valid),
     .record_data      (record_data),
@@ -106,6 +110,7 @@ module cxe_slice
   cxe_merge_pipeline u_merge (
     .clk                (clk),
     .rst_n              (unit_rst_n),
+    .check_rst_n        (rst_n),
     .test_mode          (test_mode),
     .slice_id           (slice_id_reg),
     .record_valid       (head_valid),
