@@ -79,7 +79,7 @@ Clocks
      - out
      - gated engine clock for the transport engine
 
-The two outputs are the engine clock after its clock gate, balanced so that their arrival at the pins equals the mean clock arrival at the port registers. They stop while the PLL is not locked and while ``ref_rst_n`` is low, and they keep running through ``eng_rst_n``. In ``bypass`` they carry ``ref_clk`` and in ``test_mode`` ``test_clk``.
+The two outputs are the engine clock after its clock gate, balanced so that their arrival at the pins equals the mean clock arrival at the port registers. Outside ``test_mode`` they stop while the PLL is not locked and while ``ref_rst_n`` is low, and they keep running through ``eng_rst_n``. In ``bypass`` they carry ``ref_clk``. In ``test_mode`` the outputs carry ``test_clk`` at all times, ``ref_rst_n`` low included.
 
 The neighbours own the clock crossings. Each neighbour clocks its side of our ports from the output given to it and crosses to its own clocks inside its block. Nothing on our ports crosses a clock inside Lingcod-CXE.
 
@@ -94,7 +94,7 @@ Resets
      - effect
    * - ``ref_rst_n``
      - 2 reference cycles
-     - resets the PLL controller and the PLL, stops the engine clock outputs and resets the engine
+     - resets the PLL controller and the PLL, stops the engine clock outputs outside ``test_mode`` and resets the engine
    * - ``eng_rst_n``
      - 2 engine cycles, counted once the engine clock runs
      - resets the engine only, and the PLL and the clock outputs keep running

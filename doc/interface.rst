@@ -151,12 +151,22 @@ A record beat (``host_in_tuser`` = 0) holds four 128-bit record slots, slot ``s`
 
 A run is the sequence of records up to and including the beat with ``host_in_tlast`` = 1. Its destination is the destination rank of its first present record, even if that record is dropped; the destination fields of its other records are ignored. A run with no present record sends nothing. A configuration beat inside a run does not end the run. A record whose table ID matches no enabled context is dropped and counted (``dropped_records`` in the status). If two enabled contexts hold the same table ID, the lower context number is used.
 
-Each record is placed by a hash of its key and context. With ``x = key ^ seed ^ CONTEXT_SALT[context]``, output bit ``i`` is the parity of ``x & HASH_MASK[i]`` for ``i`` = 0 to 10. Bits ``[2:0]`` give the slice and bits ``[10:3]`` the table index. The constants are in ``cxe_pkg``.
+Each record is placed by a hash of its key and context. With ``x = key ^ seed ^ CONTEXT_SALT[context]``, output bit ``i`` is the parity of ``x & HASH_MASK[i]`` for ``i`` = 0 to 10. Bits ``[2:0]`` give the slice and bits ``[10:3]`` the table index. The constants are these, from index 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - values
+   * - ``HASH_MASK[0]`` to ``[10]``
+     - ``0xE817947C``, ``0xC568A5AE``, ``0x5B77004F``, ``0xC87630E7``, ``0xBC59C22E``, ``0x3DC8D057``, ``0x1B711575``, ``0x9B41DDC4``, ``0x3D456D94``, ``0x82E664F6``, ``0x7ECE6910``
+   * - ``CONTEXT_SALT[0]`` to ``[3]``
+     - ``0x00000000``, ``0x164EE50B``, ``0x33C51C78``, ``0x68E31E22``
 
 Configuration commands
 ----------------------
 
-A configuration beat (``host_in_tuser`` = 1, ``host_in_tlast`` = 1) holds one command. Commands take effect in stream order, and host-in is stalled from a command's acceptance until its status beat has been sent. Every command is answered by exactly one status beat.
+A configuration beat (``host_in_tuser`` = 1, ``host_in_tlast`` = 1) holds one command. Commands take effect in stream order, and host-in is stalled from a command's acceptance up to and including the edge on which its status beat is taken. Every command is answered by exactly one status beat.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +215,11 @@ A configuration beat (``host_in_tuser`` = 1, ``host_in_tlast`` = 1) holds one co
      -
      - none; the status reports ``BAD_OPCODE``
 
-``SET_RANK``, ``SET_MAP`` and ``SET_SEED`` wait until every earlier record has been merged and every send drain has finished. ``SET_MAP`` is then refused (``REFUSED``, nothing changes) if it changes the table ID or enable of a context and any send or receive table holds an entry of that context. ``SET_SEED`` is refused if any table holds any entry. ``SET_RANK`` is never refused. A ``SET_MAP`` that leaves the context as it was is accepted. The host must flush a context on every rank, after it has received the run-end reports of every run sent to it, before it remaps that context.
+``SET_RANK``, ``SET_MAP`` and ``SET_SEED`` wait until every earlier record has been merged and every send drain has finished. ``SET_MAP`` is then refused (``REFUSED``, nothing changes) if it changes the table ID or enable of a context and any send or receive table holds an entry of that context. ``SET_SEED`` is refused if any table holds any entry. A record taken at ``net_in`` before a ``SET_SEED`` is accepted is indexed with either seed and merged exactly once. ``SET_RANK`` is never refused. A flit carries the local rank in force when it is closed, so the host changes the rank only between runs. A ``SET_MAP`` that leaves the context as it was is accepted. The host must flush a context on every rank, after it has received the run-end reports of every run sent to it, before it remaps that context.
 
 ``FLUSH`` is sent to every slice at once. Its status beat is sent after the last flush row of every slice has been sent on host-out. A record that reaches a receive table while the flush is running is merged either before or after the drain step of its index, in the order of the two at stage Q; it is counted exactly once in either case.
 
-A status beat shows the state after its command. Records that the packer drops are not counted in ``dropped_records``, and reading the status does not clear it.
+A status beat shows the state after its command. ``READ_STATUS``, ``FLUSH`` and a bad opcode do not wait for earlier records, so their busy bits need not show records still on their way to a table. Records that the packer drops are not counted in ``dropped_records``, and reading the status does not clear it.
 
 After reset the local rank is 0, the seed is 0, and every context is disabled.
 
@@ -233,8 +243,8 @@ Status beat
      - hash seed
    * - ``[99:96]``
      - context enables, bit ``c`` for context ``c``
-   * - ``[135:104]``
-     - table IDs of contexts 0 to 3, 8 bits each
+   * - ``[111+8c:104+8c]``
+     - table ID of context ``c``
    * - ``[167:136]``
      - ``dropped_records``, saturating
    * - ``[171:168]``
@@ -326,7 +336,7 @@ Records follow from bit 32 without gaps. Each record is an 8-bit descriptor, a k
 
 The key field holds ``(key - previous key) mod 2^32`` in the fewest whole bytes that hold it, where the previous key is that of the record before it in the same flit, and 0 for the first record. The first key of every flit is therefore absolute. A record that does not fit in what is left of the body closes the flit and starts the next one. A record is 32 to 104 bits, so a flit holds 4 to 15 records.
 
-Every run sent by a slice ends with exactly one flit whose last-of-run bit is 1. The last-of-run bit goes on the open flit even when that flit is exactly full. If the slice has no record left for the run, that flit is empty (count 0). The receiving slice computes each record's index from its own hash seed. A slice's flits keep their order on ``net_out``; flits of different slices interleave a whole flit at a time, in any order. ``net_in`` takes flits for this rank only and steers each by its slice field.
+Every run sent by a slice ends with exactly one flit whose last-of-run bit is 1. The last-of-run bit goes on the open flit even when that flit is exactly full. If the slice has no record left for the run, that flit is empty (count 0). The receiving slice computes each record's index from its own hash seed. A slice's flits keep their order on ``net_out``; flits of different slices interleave a whole flit at a time, in any order. The transport engine delivers on ``net_in`` only flits whose destination is the local rank, and the block does not check the destination field. Each flit is steered by its slice field.
 
 Arithmetic
 ----------
@@ -340,7 +350,7 @@ Sums are FP32 with round to nearest, ties to even, with subnormal inputs read as
 Records that meet in a table
 ----------------------------
 
-Each slice holds a send table and a receive table of 256 entries, each an FP32 sum per lane with the tag {context, key}, and merges records into each table in the order in which they reach it. A record whose tag matches the entry at its index adds into it. A record that finds another tag evicts that entry and takes its place: a send-table victim goes to the packer with the current run's destination, a receive-table victim leaves as an eviction row. A record that finds the index empty starts an entry.
+Each slice holds a send table and a receive table of 256 entries, each an FP32 sum per lane with the tag {context, key}, and merges records into each table in the order in which they reach it. A received record is merged whether or not its context is enabled on this rank. A record whose tag matches the entry at its index adds into it. A record that finds another tag evicts that entry and takes its place: a send-table victim goes to the packer with the current run's destination, a receive-table victim leaves as an eviction row. A record that finds the index empty starts an entry.
 
 At the end of a run every valid send-table entry is drained to the packer in index order, and the last flit follows. The next run's records of that slice wait for the drain. A flush drains the receive-table entries of its context in index order. A drained entry is gone: a record of the same index that follows the drain step starts a new entry, whatever the spacing of the two.
 

@@ -167,7 +167,7 @@ Rates and latency
      - all slices, a random slice per flit, past table capacity
      - 3,000 (design target)
 
-The host-in peak is four records a cycle and the merge bound is 0.5 records a cycle for each slice and table. Host-out carries three rows a cycle, so when every received record leaves as a row the receive aggregate cannot exceed 3 records a cycle.
+The host-in peak is four records a cycle and the merge bound is 0.5 records a cycle for each slice and table. Host-out carries three rows a cycle, so when every received record leaves as a row the receive aggregate cannot exceed 3 records a cycle. The design targets are for four adder lanes and halve at two.
 
 Queue model
 ~~~~~~~~~~~
@@ -305,7 +305,7 @@ The engine and reference clocks are asynchronous. Uncertainty is 35 ps for setup
      - ``ref_clk``, PLL may be stopped
    * - ``shift``
      - ``test_mode`` = 1, ``scan_en`` = 1
-     - ``test_clk``
+     - ``test_clk``. ``test_mode`` serves scan shift and capture only, and traffic in it is not defined.
 
 The engine clock passes two multiplexers (PLL or ``ref_clk``, then ``test_clk``) and one clock gate. The reference domain has its own multiplexer (``ref_clk`` or ``test_clk``). ``test_mode`` forces every clock gate open.
 
