@@ -215,7 +215,7 @@ A configuration beat (``host_in_tuser`` = 1, ``host_in_tlast`` = 1) holds one co
      -
      - none; the status reports ``BAD_OPCODE``
 
-``SET_RANK``, ``SET_MAP`` and ``SET_SEED`` wait until every earlier record has been merged and every send drain has finished. ``SET_MAP`` is then refused (``REFUSED``, nothing changes) if it changes the table ID or enable of a context and any send or receive table holds an entry of that context. ``SET_SEED`` is refused if any table holds any entry. A record taken at ``net_in`` before a ``SET_SEED`` is accepted is indexed with either seed and merged exactly once. ``SET_RANK`` is never refused. A flit carries the local rank in force when it is closed, so the host changes the rank only between runs. A ``SET_MAP`` that leaves the context as it was is accepted. The host must flush a context on every rank, after it has received the run-end reports of every run sent to it, before it remaps that context.
+``SET_RANK``, ``SET_MAP`` and ``SET_SEED`` wait until every earlier record has been merged and every send drain has finished, which is when each slice has sent the last-of-run flit of every earlier run end. ``SET_MAP`` is then refused (``REFUSED``, nothing changes) if it changes the table ID or enable of a context and any send or receive table holds an entry of that context. ``SET_SEED`` is refused if any table holds any entry. A record taken at ``net_in`` before a ``SET_SEED`` is accepted is indexed with either seed and merged exactly once. ``SET_RANK`` is never refused. A flit carries the local rank in force when it is closed, so the host changes the rank only between runs. A ``SET_MAP`` that leaves the context as it was is accepted. The host must flush a context on every rank, after it has received the run-end reports of every run sent to it, before it remaps that context.
 
 ``FLUSH`` is sent to every slice at once. Its status beat is sent after the last flush row of every slice has been sent on host-out. A record that reaches a receive table while the flush is running is merged either before or after the drain step of its index, in the order of the two at stage Q; it is counted exactly once in either case.
 
@@ -430,10 +430,6 @@ Every slice port is registered inside the slice. Valid inputs carry one transfer
      - in
      - 1, 2
      - one-cycle flush command
-   * - ``send_idle``
-     - out
-     - 1
-     - no record queued or in the pipeline, no drain running, packer and flit buffer empty
    * - ``send_context_busy``, ``recv_context_busy``
      - out
      - 4, 4

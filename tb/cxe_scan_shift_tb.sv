@@ -75,7 +75,6 @@ module cxe_scan_shift_tb #(
       .row_credit        (1'b0),
       .flush_valid       (1'b0),
       .flush_context     ('0),
-      .send_idle         (),
       .send_context_busy (),
       .recv_context_busy ()
     );

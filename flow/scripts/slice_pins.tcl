@@ -14,6 +14,6 @@ place_pin -pin_name clk -layer M5 -location [list [expr { $die_width / 2.0 }] 0]
 set_io_pin_constraint -region bottom:0-$west_end \
   -pin_names {record_valid record_data* record_credit hash_seed* local_rank* slice_id* flush_valid flush_context*}
 set_io_pin_constraint -region bottom:$west_end-$east_start \
-  -pin_names {flit_out_valid flit_out_data* flit_out_credit rst_n test_mode scan_en scan_in* scan_out* send_idle send_context_busy* recv_context_busy*}
+  -pin_names {flit_out_valid flit_out_data* flit_out_credit rst_n test_mode scan_en scan_in* scan_out* send_context_busy* recv_context_busy*}
 set_io_pin_constraint -region bottom:$east_start-$die_width \
   -pin_names {flit_in_valid flit_in_data* flit_in_credit row_valid row_data* row_credit}

@@ -26,7 +26,6 @@ module cxe_merge_pipeline
   output logic                        row_unreserve,
   output logic                        row_push,
   output logic [163:0]                row_item,
-  output logic                        send_busy,
   output logic [CONTEXTS-1:0]         send_context_busy,
   output logic [CONTEXTS-1:0]         recv_context_busy
 );
@@ -351,14 +350,11 @@ module cxe_merge_pipeline
   // MERGE STAGE CLOCK
   logic merge_clk;
   logic stages_busy;
-  logic stages_send_busy;
 
   always_comb begin
     stages_busy = r_op.valid | c_op.valid | w_op.valid;
-    stages_send_busy = (r_op.valid & ~r_op.receive) | (c_op.valid & ~c_op.receive) | (w_op.valid & ~w_op.receive);
     for (int stage = 1; stage <= ADD_STAGES; stage++) begin
       stages_busy |= add_stage[stage].valid;
-      stages_send_busy |= add_stage[stage].valid & ~add_stage[stage].receive;
     end
   end
 
@@ -368,8 +364,6 @@ module cxe_merge_pipeline
     .test_enable (test_mode),
     .gated_clk   (merge_clk)
   );
-
-  assign send_busy = send_drain_active | stages_send_busy;
 
   // STAGE R
   logic c_entry_valid;

@@ -12,8 +12,7 @@ module cxe_packer
   input  logic [170:0]              in_item,
   output logic                      flit_out_valid,
   output logic [HALF_FLIT_BITS-1:0] flit_out_data,
-  input  logic                      flit_out_credit,
-  output logic                      idle
+  input  logic                      flit_out_credit
 );
 
   localparam int BODY_BITS = FLIT_BITS - FLIT_HEADER_BITS;
@@ -63,6 +62,7 @@ module cxe_packer
 
   // CLOCK GATE
   logic gated_clk;
+  logic idle;                                    // nothing held or in flight
 
   cxe_clock_gate u_clock_gate (
     .clk(clk),

@@ -12,7 +12,6 @@ module cxe_record_queue
   output logic                        head_valid,
   output logic [RECORD_PORT_BITS-1:0] head,
   input  logic                        pop,
-  output logic                        empty,
   output logic                        arrival_at_empty    // a record arrives with nothing ahead of it
 );
 
@@ -125,6 +124,8 @@ module cxe_record_queue
       head_entry <= stored_empty ? port_data : stored_head;
     end
   end
+
+  logic empty;
 
   assign empty = ~port_valid & ~head_full;
   assign arrival_at_empty = record_valid & ~record_data[RECORD_PORT_BITS-1] & empty;

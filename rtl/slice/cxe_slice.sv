@@ -25,7 +25,6 @@ module cxe_slice
   input  logic                        row_credit,
   input  logic                        flush_valid,
   input  logic [CONTEXT_BITS-1:0]     flush_context,
-  output logic                        send_idle,
   output logic [CONTEXTS-1:0]         send_context_busy,
   output logic [CONTEXTS-1:0]         recv_context_busy
 );
@@ -58,7 +57,6 @@ module cxe_slice
   logic                        head_valid;
   logic [RECORD_PORT_BITS-1:0] head;
   logic                        record_pop;
-  logic                        records_empty;
   logic                        record_arrival;
 
   cxe_record_queue u_record_queue (
@@ -72,7 +70,6 @@ module cxe_slice
     .head_valid       (head_valid),
     .head             (head),
     .pop              (record_pop),
-    .empty            (records_empty),
     .arrival_at_empty (record_arrival)
   );
 
@@ -105,7 +102,6 @@ module cxe_slice
   logic         row_unreserve;
   logic         row_push;
   logic [163:0] row_item;
-  logic         send_busy;
 
   cxe_merge_pipeline u_merge (
     .clk                (clk),
@@ -132,7 +128,6 @@ module cxe_slice
     .row_unreserve      (row_unreserve),
     .row_push           (row_push),
     .row_item           (row_item),
-    .send_busy          (send_busy),
     .send_context_busy  (send_context_busy),
     .recv_context_busy  (recv_context_busy)
   );
@@ -141,8 +136,6 @@ module cxe_slice
   logic         packer_valid;
   logic         packer_ready;
   logic [170:0] packer_item;
-  logic         victims_empty;
-  logic         packer_idle;
 
   cxe_victim_buffer u_victim_buffer (
     .clk         (clk),
@@ -154,8 +147,7 @@ module cxe_slice
     .can_reserve (victim_can_reserve),
     .out_valid   (packer_valid),
     .out_ready   (packer_ready),
-    .out_item    (packer_item),
-    .empty       (victims_empty)
+    .out_item    (packer_item)
   );
 
   cxe_packer u_packer (
@@ -169,8 +161,7 @@ module cxe_slice
     .in_item         (packer_item),
     .flit_out_valid  (flit_out_valid),
     .flit_out_data   (flit_out_data),
-    .flit_out_credit (flit_out_credit),
-    .idle            (packer_idle)
+    .flit_out_credit (flit_out_credit)
   );
 
   // ROW BUFFER
@@ -188,15 +179,5 @@ module cxe_slice
     .row_data    (row_data),
     .row_credit  (row_credit)
   );
-
-  // SEND IDLE
-  // A record on the port shows in send_idle two cycles later, through the port register.
-  always_ff @(posedge clk) begin
-    if (!unit_rst_n) begin
-      send_idle <= 1'b0;
-    end else begin
-      send_idle <= records_empty & ~send_busy & victims_empty & packer_idle;
-    end
-  end
 
 endmodule

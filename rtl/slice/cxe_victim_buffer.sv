@@ -11,11 +11,11 @@ module cxe_victim_buffer
   output logic         can_reserve,
   output logic         out_valid,
   input  logic         out_ready,
-  output logic [170:0] out_item,
-  output logic         empty
+  output logic [170:0] out_item
 );
 
   localparam int DEPTH = VICTIM_BUFFER_DEPTH;
+  logic empty;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [170:0]            entries [DEPTH];

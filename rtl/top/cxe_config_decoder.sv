@@ -16,7 +16,8 @@ module cxe_config_decoder #(
   input  logic [31:0] dropped_records,
 
   // SLICE STATE
-  input  logic [SLICES-1:0] send_idle,
+  input  logic [SLICES-1:0] flit_out_valid,
+  input  logic [SLICES-1:0] flit_out_last,      // header bit 19 of the half on flit_out_data
   input  logic [SLICES-1:0][CONTEXTS-1:0] send_context_busy,
   input  logic [SLICES-1:0][CONTEXTS-1:0] recv_context_busy,
   input  logic [2:0] flush_done_count,
@@ -55,7 +56,6 @@ module cxe_config_decoder #(
   logic [1:0] result;
 
   // SLICE STATE REGISTERS
-  logic [SLICES-1:0] slice_idle;
   logic [SLICES-1:0] queue_quiet;
   logic [CONTEXTS-1:0] send_busy;
   logic [CONTEXTS-1:0] recv_busy;
@@ -73,12 +73,10 @@ module cxe_config_decoder #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_idle <= '0;
       queue_quiet <= '0;
       send_busy <= '0;
       recv_busy <= '0;
     end else begin
-      slice_idle <= send_idle;
       queue_quiet <= queue_idle;
       send_busy <= send_busy_any;
       recv_busy <= recv_busy_any;
@@ -97,8 +95,8 @@ module cxe_config_decoder #(
   logic [SETTLE_BITS-1:0] settle_count;
   logic settled;                                 // settle_count at MERGE_SETTLE
 
-  // A run end restarts the count: its marker leaves the staging queue a cycle or two before queue_quiet falls,
-  // and send_idle seen in that window is from before the run end.
+  // A run end restarts the count, because its marker leaves the staging queue a cycle or two before queue_quiet
+  // falls.
   always_ff @(posedge clk) begin
     if (!rst_n || (queue_quiet != '1) || run_end_written) begin
       settle_count <= '0;
@@ -110,22 +108,44 @@ module cxe_config_decoder #(
   end
 
   // SEND DRAINS
-  // send_idle also covers the packer, which keeps a part-filled flit for the whole of a run, so it is only waited
-  // for after a run end. A slice's drain counts as finished once the queues have settled with send_idle seen.
-  logic [SLICES-1:0] drain_pending;
+  // Every run end that the hub writes makes each slice drain its send table and then send exactly one last-of-run
+  // flit, whose first half carries the header. A slice's drains have finished once it has sent as many last-of-run
+  // flits as run ends were written, whatever its packer holds of the next run.
+  localparam int DRAIN_COUNT_BITS = 7;          // run ends a slice can hold in its queues and flit buffer
+  logic [SLICES-1:0] upper_half;                // the slice's next half is a flit's upper half
+  logic [SLICES-1:0] run_flit_sent;
+  logic [SLICES-1:0][DRAIN_COUNT_BITS-1:0] drains_open;
+  logic drains_done;
   logic merged;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_pending <= '0;
-    end else if (run_end_written) begin
-      drain_pending <= '1;
+      upper_half <= '0;
+      run_flit_sent <= '0;
     end else begin
-      drain_pending <= drain_pending & ~({SLICES{settled}} & slice_idle);
+      upper_half <= upper_half ^ flit_out_valid;
+      run_flit_sent <= flit_out_valid & ~upper_half & flit_out_last;
     end
   end
 
-  assign merged = hub_idle && settled && (drain_pending == '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drains_open <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        drains_open[k] <= drains_open[k] + DRAIN_COUNT_BITS'(run_end_written) - DRAIN_COUNT_BITS'(run_flit_sent[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    drains_done = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      drains_done = drains_done && (drains_open[k] == '0);
+    end
+  end
+
+  assign merged = hub_idle && settled && drains_done;
 
   // FLUSH DONE COUNT
   logic [3:0] flush_done_total;
@@ -263,6 +283,10 @@ module cxe_config_decoder #(
       assert (!commit || (state == WAIT_DRAIN));
       assert (commit || !(rank_write || (map_write != '0) || seed_write));
       assert ($countones({rank_write, map_write, seed_write}) <= 1);
+      for (int k = 0; k < SLICES; k++) begin
+        assert (!run_flit_sent[k] || run_end_written || (drains_open[k] != '0));
+        assert (!run_end_written || run_flit_sent[k] || (drains_open[k] != '1));
+      end
     end
   end
 

@@ -79,11 +79,11 @@ module lingcod_cxe
   logic [NUM_SLICES-1:0] flit_in_credit;
   logic [NUM_SLICES-1:0] flit_out_valid;
   logic [NUM_SLICES-1:0][HALF_FLIT_BITS-1:0] flit_out_data;
+  logic [NUM_SLICES-1:0] flit_out_last;
   logic [NUM_SLICES-1:0] flit_out_credit;
   logic [NUM_SLICES-1:0] row_valid;
   logic [NUM_SLICES-1:0][ROW_LANE_BITS-1:0] row_data;
   logic [NUM_SLICES-1:0] row_credit;
-  logic [NUM_SLICES-1:0] send_idle;
   logic [NUM_SLICES-1:0][CONTEXTS-1:0] send_context_busy;
   logic [NUM_SLICES-1:0][CONTEXTS-1:0] recv_context_busy;
   logic [NUM_SLICES-1:0][SLICE_SCAN_PORTS-1:0] slice_scan_out;
@@ -135,6 +135,13 @@ module lingcod_cxe
   );
 
   // CONFIGURATION DECODER
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_flit_out_last
+    flit_header_t header;
+
+    assign header = flit_out_data[k][$bits(flit_header_t)-1:0];
+    assign flit_out_last[k] = header.last_of_run;
+  end
+
   logic status_valid;
   logic [175:0] status_data;
   logic status_taken;
@@ -150,7 +157,8 @@ module lingcod_cxe
     .queue_idle(queue_idle),
     .run_end_written(run_end_written),
     .dropped_records(dropped_records),
-    .send_idle(send_idle),
+    .flit_out_valid(flit_out_valid),
+    .flit_out_last(flit_out_last),
     .send_context_busy(send_context_busy),
     .recv_context_busy(recv_context_busy),
     .flush_done_count(flush_done_count),
@@ -206,7 +214,6 @@ module lingcod_cxe
       .row_credit(row_credit[k]),
       .flush_valid(flush_valid),
       .flush_context(flush_context),
-      .send_idle(send_idle[k]),
       .send_context_busy(send_context_busy[k]),
       .recv_context_busy(recv_context_busy[k])
     );
@@ -377,7 +384,7 @@ module lingcod_cxe
 
   // PORT HANDSHAKE GATING
   // These registers clear only on a clock edge, so the engine reset holds them low at the pins. The
-  // reset's own copy drives these gates, away from the engine's reset tree.
+  // engine reset synchronizer's output drives these gates, away from the engine's reset tree.
   assign host_in_tready = hub_ready && port_rst_n;
   assign net_in_ready = net_in_ready_register && port_rst_n;
   assign host_out_tvalid = host_out_valid_register && port_rst_n;
