@@ -5,10 +5,12 @@ module cxe_branch #(
   parameter int FLIT_IN_STAGES = 0,        // flit-in lane registers between the steering and the taps
   parameter int ROW_STAGES = 0,            // row lane registers between the row taps and host-out
   parameter bit ROW_FAR_REGISTER = 1'b0,   // registers at both ends of the far row tap's hop
-  parameter int UP_DEPTH = 1,              // upstream register per flit tap, credit-linked
   parameter int FLIT_SINK_DEPTH = 5,
   parameter int ROW_SINK_DEPTH = 4,
-  localparam int ROW_UP_DEPTH = ROW_FAR_REGISTER ? 2 : 1,  // covers the far row tap's credit loop
+  // A link between two taps needs as many credits as its loop has cycles to pass an item every cycle. The
+  // loop is the upstream FIFO's write and the credit count, two cycles, and one more for each register.
+  localparam int UP_DEPTH = 2,
+  localparam int ROW_UP_DEPTH = ROW_FAR_REGISTER ? 4 : 2,
   localparam int ROW_LANES = SLICES - 1,
   localparam int ROW_ITEM_BITS = cxe_pkg::ROW_LANE_BITS - 1,
   localparam int HALF_BITS = cxe_pkg::HALF_FLIT_BITS
