@@ -172,9 +172,13 @@ foreach line [split $annotation "\n"] {
     if { [llength $pin] && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] } {
       continue
     }
-    # The clock tree's dummy loads (clkload*) leave their outputs on no net.
-    if { [llength $pin] && [llength [get_nets -quiet -of_objects $pin]] == 0 } {
-      continue
+    # The clock tree's dummy loads (clkload*) drive a net with no other pin.
+    if { [llength $pin] } {
+      set net [get_nets -quiet -of_objects $pin]
+      set others [lsearch -all -inline -not -exact [lmap other [get_pins -quiet -of_objects $net] { get_full_name $other }] $name]
+      if { [llength $net] == 0 || ([llength $others] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0) } {
+        continue
+      }
     }
   }
   lappend missing $name
@@ -198,16 +202,6 @@ if { $propagate } {
 # again, so the top's is read a second time.
 read_spef $views(top,spef)
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed in shift. The test enables are timed at
-# 0 instead, so the gates pass the clock with the same arcs.
-if { $mode == "shift" } {
-  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
-  if { [llength $gates] } {
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  }
-}
-
 if { [info exists flat_load_only] } {
   return
 }
@@ -218,10 +212,16 @@ set report_channel [open $report_file w]
 puts $report_channel "lingcod_cxe flat, mode $mode, corner $corner ($basis)"
 close $report_channel
 
-# A register whose clock pin sees no rising edge is silently untimed.
+# A register whose clock pin sees no rising edge is silently untimed. In shift
+# ref_clk is held low and the PLL is idle, so its reference input is left out.
 sta::worst_slack_cmd max
 set unclocked {}
-set registers [all_registers -clock_pins]
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  if { $mode != "shift" || [get_property [get_cells -of_objects $pin] ref_name] != "cxe_pll" } {
+    lappend registers $pin
+  }
+}
 foreach pin $registers {
   if { [get_property $pin arrival_max_rise] in {"" -INF INF} } {
     lappend unclocked [get_full_name $pin]

@@ -44,6 +44,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # pll_bypass and test_mode are static pins and select the clocks of each mode.
 # scan_en is held by the tester: 1 through shift, 0 in functional operation.
 # The clock pin that a mode does not use is held low on the board.
+# test_mode is also the SE pin of every clock gate, the engine's among them, and
+# the timer passes no clock edge through a gate whose SE is held at 1. In shift
+# the case analysis therefore goes on the select pins of the two test
+# multiplexers only. The gates then pass test_clk as SE at 1 does on silicon,
+# and the port is timed as a static input below.
 switch $cxe_mode {
   func {
     set_case_analysis 0 [get_ports pll_bypass]
@@ -58,7 +63,10 @@ switch $cxe_mode {
     set_case_analysis 0 [get_ports test_clk]
   }
   shift {
-    set_case_analysis 1 [get_ports test_mode]
+    foreach mux {u_ref_mux u_test_mux} {
+      set_case_analysis 1 [cxe_clock_pin [list u_clocks $mux u_select_inverter] A]
+      set_case_analysis 1 [cxe_clock_pin [list u_clocks $mux u_and_or] A2]
+    }
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 0 [get_ports ref_clk]
   }
@@ -148,9 +156,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # NEIGHBOUR CLOCKS
 # The gated engine clock leaves for the DMA bridge and the transport engine. As data
 # on the port it must arrive within the 600 ps insertion target of the tree.
+# Each edge of the output is checked against the same edge of the clock, so the
+# falling edge is not held to the next rising edge half a period early.
 set clock_outputs [get_ports {eng_clk_west eng_clk_notch}]
-set_output_delay -clock $port_clock -max [expr {$port_period - 600}] $clock_outputs
-set_output_delay -clock $port_clock -min 0 $clock_outputs
+set clock_output_delay [expr {$port_period - 600}]
+set_output_delay -clock $port_clock -max $clock_output_delay -rise $clock_outputs
+set_output_delay -clock $port_clock -min 0 -rise $clock_outputs
+set_output_delay -clock $port_clock -clock_fall -max $clock_output_delay -fall -add_delay $clock_outputs
+set_output_delay -clock $port_clock -clock_fall -min 0 -fall -add_delay $clock_outputs
 
 # ASYNCHRONOUS INPUTS
 # Resets are bounded to one period of the engine clock of the mode and have no hold
@@ -161,11 +174,14 @@ set_max_delay -ignore_clock_latency $port_period -from [get_ports {ref_rst_n eng
 set_false_path -hold -from [get_ports {ref_rst_n eng_rst_n}]
 
 # In shift pll_bypass is not held, and it reaches only the clock-good register of the
-# reference domain, whose value the clock gate ignores in test mode.
+# reference domain, whose value the clock gate ignores in test mode. test_mode is held
+# at 1 by the tester and reaches the clock gates' SE pins and the engine clear. Both
+# are static, so they are bounded to one period with no hold check.
 if {$cxe_mode eq "shift"} {
-  set_input_delay -clock $port_clock 0 [get_ports pll_bypass]
-  set_max_delay -ignore_clock_latency $port_period -from [get_ports pll_bypass]
-  set_false_path -hold -from [get_ports pll_bypass]
+  set static_inputs [get_ports {pll_bypass test_mode}]
+  set_input_delay -clock $port_clock 0 $static_inputs
+  set_max_delay -ignore_clock_latency $port_period -from $static_inputs
+  set_false_path -hold -from $static_inputs
 }
 
 # CLOCK CROSSINGS
