@@ -275,7 +275,8 @@ if { $level == "cxe_slice" } {
     set layers {}
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      if { [$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] } {
+      set inset [[$box getTechLayer] getSpacing]
+      if { [$box xMin] == [$notch xMin] + $inset && [$box yMin] == [$notch yMin] + $inset } {
         lappend layers [[$box getTechLayer] getName]
       }
     }

@@ -66,15 +66,16 @@ proc cut_rows_in { x_low y_low x_high y_high } {
   }
 }
 
-proc block_routing { x_low y_low x_high y_high top_layer } {
+proc block_routing { x_low y_low x_high y_high top_layer { set_back 0 } } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   foreach layer [$tech getLayers] {
     if { [$layer getType] != "ROUTING" } {
       continue
     }
+    set inset [expr { $set_back ? [$layer getSpacing] : 0 }]
     odb::dbObstruction_create $block $layer \
-      [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+      [expr { [ord::microns_to_dbu $x_low] + $inset }] [expr { [ord::microns_to_dbu $y_low] + $inset }] \
       [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
     if { [$layer getName] == $top_layer } {
       break
@@ -105,7 +106,7 @@ foreach index {6 7} {
 
 # CHANNELS AND MARGINS
 # Rows are kept only in the spine and the top column. Every top cell connects
-# at the slices' spine edges, the PLL or the die pins by the spine, so the 6 um
+# at the slices' spine edges, the PLL or the die pins by the spine, so the 10 um
 # channels and the 1.5 um margin strips around the slice rows hold nothing the
 # top needs. Left in, they took the overflow that the spine pushed out and the
 # global placer diverged on these strips between the slices.
@@ -122,13 +123,15 @@ cut_rows_in 0 $north_edge $die_width $die_height
 # row short of its south edge: a row ending on that edge has its top rail
 # centred on it, half inside the notch's routing blockage, and pdngen leaves
 # that rail out (check_power_grid then found the row's cells and taps with no
-# VSS path).
+# VSS path). The routing blockage starts one spacing of each layer inside the
+# notch's west and south edges: flush with them, the router left M6 spacing
+# violations between the blockage and wires to the notch pins on the edge.
 set notch_x [snap [expr { $column_x + $channel }] 0.054]
 set notch_y [snap [expr { $spine_low + $spine_notch }] 0.27]
 cut_rows_in $notch_x [expr { $notch_y - 0.27 }] $die_width $die_height
 odb::dbBlockage_create $block [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
   [$die xMax] [$die yMax]
-block_routing $notch_x $notch_y $die_width $die_height M9
+block_routing $notch_x $notch_y $die_width $die_height M9 1
 
 # PLL
 # At the south edge in the middle of the top column, pins facing north. No
