@@ -35,6 +35,10 @@ puts [exec cat $clock_report]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports {scan_out* eng_clk_west eng_clk_notch}]
 source [file join [file dirname [info script]] top_repair_bound.tcl]
+
+# The platform bars every *xp* cell, among them the HB delay cells, which hold
+# repair needs here: with BUFx2 alone it fell short.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 
 detailed_placement
