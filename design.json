@@ -87,6 +87,8 @@
    "+test=resets",
    "+test=reset_min",
    "+test=config_flush",
+   "+test=command_after_run_end",
+   "+test=host_rate_four_lanes",
    "+test=short_runs",
    "+test=bypass"
   ]

@@ -13,6 +13,8 @@ module lingcod_cxe_tb;
   localparam int CASE_DEPTH = 16384;
   localparam int NUM_CASES = 12;
   localparam logic [7:0] TABLE_BASE = 8'h40;     // table ID of context c is TABLE_BASE + c
+  localparam int HOST_RATE_TARGET = 3500;        // host-in records per 1000 cycles, all slices
+  localparam int STATUS_BOUND = 200;             // engine cycles from a records' beat to the next status
 
   // Case folders written by the reference model. A case whose name starts with loopback runs with net_out looped to net_in.
   string case_names [NUM_CASES] = '{
@@ -335,6 +337,17 @@ module lingcod_cxe_tb;
     while (slice_of(key, ctx, seed) != slice) begin
       key = fresh_key();
     end
+    return key;
+  endfunction
+
+  bit random_keys_used [logic [31:0]];
+
+  function automatic logic [31:0] random_key();
+    logic [31:0] key;
+    do begin
+      key = $urandom;
+    end while (random_keys_used.exists(key));
+    random_keys_used[key] = 1'b1;
     return key;
   endfunction
 
@@ -1301,8 +1314,10 @@ module lingcod_cxe_tb;
   bit host_generator_on = 0;
   bit net_generator_on = 0;
 
-  // Keeps host_in busy with records of distinct keys until stopped. A slice of -1 spreads the keys.
-  task automatic host_generator(logic [7:0] dest, logic [3:0] contexts, int slice, int records_per_beat);
+  // Keeps host_in busy with records of distinct keys until stopped. A slice of -1 spreads the keys, and
+  // random_keys draws them from $urandom in place of the counter.
+  task automatic host_generator(logic [7:0] dest, logic [3:0] contexts, int slice, int records_per_beat,
+                                int zero_pct = 10, bit random_keys = 0);
     logic [511:0] data;
     logic [31:0] key;
     int ctx;
@@ -1316,12 +1331,14 @@ module lingcod_cxe_tb;
         do begin
           ctx = $urandom_range(3);
         end while (!contexts[ctx]);
-        if (slice < 0) begin
+        if (random_keys) begin
+          key = random_key();
+        end else if (slice < 0) begin
           key = fresh_key();
         end else begin
           key = fresh_key_for(3'(slice), 2'(ctx), cfg_seed);
         end
-        data[128*s +: 128] = record_slot(key, dest, TABLE_BASE + 8'(ctx), small_values(10));
+        data[128*s +: 128] = record_slot(key, dest, TABLE_BASE + 8'(ctx), small_values(zero_pct));
       end
       host_q.push_back(record_beat(data, 1'b0, 0));
     end
@@ -1488,6 +1505,36 @@ module lingcod_cxe_tb;
     settle(20000, "slice_rate drain");
     flush_contexts(4'b0001, 8000);
     settle(4000, "slice_rate flush");
+    check_totals();
+  endtask
+
+  // TEST: HOST RATE WITH FOUR LANES
+  task automatic test_host_rate_four_lanes();
+    longint host_count;
+    longint net_count;
+    int window;
+    window = 10000;
+    watchdog_ns = 60000;
+    power_up(REF_RESET_CYCLES, 0);
+    configure(8'd1, 32'h0, 4'b0001);
+    host_out_ready_pct = 100;
+    net_out_ready_pct = 100;
+
+    host_generator_on = 1;
+    fork
+      host_generator(8'd8, 4'b0001, -1, 4, 0, 1);
+    join_none
+    measure_window(5000, window, host_count, net_count);
+    host_generator_on = 0;
+    wait_edges(2);
+    $display("FIGURE host_records_four_lanes_per_kcycle %0d", per_kcycle(host_count, window));
+    if (host_count * 1000 < longint'(HOST_RATE_TARGET) * window) begin
+      fail($sformatf("%0d records with four lanes in %0d cycles, under the target of %0d per 1000 cycles",
+                     host_count, window, HOST_RATE_TARGET));
+    end
+
+    end_host_run(8'd8, 2'd0);
+    settle(20000, "four-lane drain");
     check_totals();
   endtask
 
@@ -2096,6 +2143,98 @@ module lingcod_cxe_tb;
     check_totals();
   endtask
 
+  // TEST: COMMAND AFTER A CLOSE RUN END
+  task automatic test_command_after_run_end();
+    int gaps [3] = '{0, 10, 30};
+    logic [3:0] opcodes [3] = '{OP_SET_RANK, OP_SET_MAP, OP_SET_SEED};
+    watchdog_ns = 60000;
+    host_out_ready_pct = 100;
+    net_out_ready_pct = 100;
+    foreach (gaps[g]) begin
+      foreach (opcodes[k]) begin
+        command_after_run_end(opcodes[k], gaps[g]);
+      end
+    end
+  endtask
+
+  // A one-record run ends, and after the gap a beat of two keys of one send-table index opens the next run,
+  // followed at once by the command. The command waits for both merges and the drain, so with the second key
+  // held in slice 1 SET_SEED is refused and the other two are accepted.
+  task automatic command_after_run_end(logic [3:0] opcode, int gap);
+    logic [511:0] data;
+    host_beat_t beat;
+    longint taken_before;
+    longint statuses_before;
+    longint start;
+    string what;
+    string state;
+    case (opcode)
+      OP_SET_RANK: what = "SET_RANK";
+      OP_SET_MAP: what = "SET_MAP";
+      default: what = "SET_SEED";
+    endcase
+    what = $sformatf("%s %0d cycles after the run end", what, gap);
+
+    // A command left unanswered by the previous case still holds host_in, so it is dropped inside the reset.
+    assert_resets(1, 1);
+    host_q.delete();
+    restart_drivers();
+    power_up(REF_RESET_CYCLES, 0);
+    push_command(OP_SET_MAP, 2'd0, 1'b1, TABLE_BASE, 8'h00, 32'h0, int'(RESULT_OK));
+    push_command(OP_SET_MAP, 2'd1, 1'b1, TABLE_BASE + 8'd1, 8'h00, 32'h0, int'(RESULT_OK));
+    wait_commands(2000, what);
+    if (slice_of(32'h0000_1000, 2'd0, cfg_seed) != 3'd1 || index_of(32'h0000_1000, 2'd0, cfg_seed) != 8'd29
+        || slice_of(32'h0000_12a6, 2'd0, cfg_seed) != 3'd1 || index_of(32'h0000_12a6, 2'd0, cfg_seed) != 8'd29) begin
+      fail($sformatf("%s: keys 1000 and 12a6 do not share slice 1 index 29", what));
+    end
+    taken_before = host_beats_taken;
+    statuses_before = statuses_seen;
+
+    // run end, records of one index, command
+    data = '0;
+    data[127:0] = record_slot(32'h0000_0001, 8'd3, TABLE_BASE, small_values(0));
+    host_q.push_back(record_beat(data, 1'b1, 0));
+    data = '0;
+    data[127:0] = record_slot(32'h0000_1000, 8'd3, TABLE_BASE, small_values(0));
+    data[255:128] = record_slot(32'h0000_12a6, 8'd3, TABLE_BASE, small_values(0));
+    host_q.push_back(record_beat(data, 1'b0, gap));
+    next_tag = 8'h71;
+    case (opcode)
+      OP_SET_RANK: beat = command_beat(OP_SET_RANK, 2'd0, 1'b0, 8'h00, 8'h00, 32'h0, int'(RESULT_OK));
+      OP_SET_MAP: beat = command_beat(OP_SET_MAP, 2'd1, 1'b1, TABLE_BASE + 8'd1, 8'h00, 32'h0, int'(RESULT_OK));
+      default: beat = command_beat(OP_SET_SEED, 2'd0, 1'b0, 8'h00, 8'h00, 32'h0, int'(RESULT_REFUSED));
+    endcase
+    beat.check_busy = 1'b1;
+    beat.expect_busy = 8'b0001_0000;
+    beat.check_dropped = 1'b1;
+    host_q.push_back(beat);
+
+    start = edge_count;
+    while (host_beats_taken < taken_before + 2 && edge_count - start < gap + 2 * STATUS_BOUND) begin
+      @(posedge eng_clk);
+    end
+    if (host_beats_taken < taken_before + 2) begin
+      fail($sformatf("%s: %0d of the two record beats taken in %0d cycles", what, host_beats_taken - taken_before,
+                     gap + 2 * STATUS_BOUND));
+      return;
+    end
+    start = edge_count;
+    while (statuses_seen == statuses_before && edge_count - start < STATUS_BOUND) begin
+      @(posedge eng_clk);
+    end
+    if (statuses_seen == statuses_before) begin
+      state = (host_beats_taken > taken_before + 2) ? "taken" : "not taken";
+      fail($sformatf("%s: no status beat within %0d cycles of the records' beat (command %s, host_in_tready %b), totals of this case not checked",
+                     what, STATUS_BOUND, state, host_in_tready));
+      return;
+    end
+    $display("bench %s: %s: status %0d cycles after the records' beat", test_name, what, edge_count - start);
+
+    end_host_run(8'd3, 2'd0);
+    settle(4000, what);
+    check_totals();
+  endtask
+
   // Records of one context, four a beat, in a run left open.
   task automatic push_host_run_open(logic [7:0] dest, logic [1:0] ctx, int records);
     logic [511:0] data;
@@ -2419,6 +2558,8 @@ module lingcod_cxe_tb;
       "resets": test_resets();
       "reset_min": test_reset_min();
       "config_flush": test_config_flush();
+      "command_after_run_end": test_command_after_run_end();
+      "host_rate_four_lanes": test_host_rate_four_lanes();
       "short_runs": test_short_runs();
       "bypass": test_bypass();
       default: fail($sformatf("unknown test %s", test_name));
