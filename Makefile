@@ -434,6 +434,40 @@ signoff: $(SLICE)/final.done $(SLICE)/abstract.done $(TOP)/final.done
 	$(MAKE) --no-print-directory scan-shift-slice scan-shift-top SCAN_SLICE_DB=$(SLICE_RESULTS)/6_final.odb SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# The views for chip integration, written from the routed top and slice into
+# build/handoff. Each Liberty corner and each SDC mode gets a session of its own.
+HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_LIBS_SS = $(call flow_libs,lingcod_cxe,SLOW)
+HANDOFF_LIBS_FF = $(call flow_libs,lingcod_cxe,FAST)
+handoff_top = HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_PARASITICS=$(TOP_RESULTS)/6_final.spef \
+  HANDOFF_SDC=$(TOP_SDC) HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
+handoff_tool = openroad -exit -no_splash -threads $(NUM_CORES) scripts/handoff_$(1).tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }; grep '^handoff' $(HANDOFF_WORK)/$(2).log
+
+.PHONY: handoff
+handoff: $(SLICE)/final.done $(SLICE)/abstract.done $(TOP)/final.done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(handoff_top) HANDOFF_LEF=$(HANDOFF)/lingcod_cxe.lef $(call handoff_tool,lef,lef)
+	$(handoff_top) HANDOFF_CORNER=ss HANDOFF_LIBS='$(HANDOFF_LIBS_SS)' HANDOFF_LIB=$(HANDOFF)/lingcod_cxe_ss.lib \
+	  $(call handoff_tool,liberty,liberty_ss)
+	$(handoff_top) HANDOFF_CORNER=ff HANDOFF_LIBS='$(HANDOFF_LIBS_FF)' HANDOFF_LIB=$(HANDOFF)/lingcod_cxe_ff.lib \
+	  $(call handoff_tool,liberty,liberty_ff)
+	for mode in func bypass shift; do \
+	  $(handoff_top) HANDOFF_MODE=$$mode HANDOFF_SLOW_LIBS='$(HANDOFF_LIBS_SS)' HANDOFF_FAST_LIBS='$(HANDOFF_LIBS_FF)' \
+	    HANDOFF_OUT=$(HANDOFF)/lingcod_cxe_$$mode.sdc $(call handoff_tool,sdc,sdc_$$mode) || exit 1; \
+	done
+	HANDOFF_DB=$(SLICE_RESULTS)/6_final.odb HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_WORK)/cxe_slice.v \
+	  $(call handoff_tool,netlist,netlist_slice)
+	$(handoff_top) HANDOFF_NETLIST=$(HANDOFF)/lingcod_cxe.v HANDOFF_MODULES=$(HANDOFF_WORK)/cxe_slice.v \
+	  $(call handoff_tool,netlist,netlist_top)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/lingcod_cxe.gds
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/lingcod_cxe.spef
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/cxe_slice.spef
+	cp views/cxe_pll.lef views/cxe_pll_ss.lib views/cxe_pll_tt.lib views/cxe_pll_ff.lib views/cxe_pll.v $(HANDOFF)/
+
 .PHONY: clean
 clean:
 	rm -rf $(SLICE) $(TOP)

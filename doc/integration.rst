@@ -16,15 +16,15 @@ Views
    * - GDS
      - ``lingcod_cxe.gds``, the top with the eight slices merged in. The PLL is a placed abstract, and its layout comes from the analog team.
    * - LEF
-     - ``lingcod_cxe.lef``, the L-shaped outline, pins, supply pins and obstructions
+     - ``lingcod_cxe.lef``, the L-shaped outline, pins, supply pins and obstructions. The outline is an OVERLAP polygon of the rectangle less the notch, and every obstruction is cut back to it. The ASAP7 technology LEF has its OVERLAP layer commented out, so the chip's technology LEF must define one (``TYPE OVERLAP``), or a reader drops the outline with a warning and the block keeps its rectangle.
    * - Liberty
-     - ``lingcod_cxe_ss.lib`` and ``lingcod_cxe_ff.lib``, timing models of the ports against the engine clock outputs
+     - ``lingcod_cxe_ss.lib`` and ``lingcod_cxe_ff.lib``, written by write_timing_model from the routed top in ``func``, one corner each. They are not models against the engine clock outputs, and no arc starts or ends at a data port, because the engine clock starts at the PLL output inside the block and the writer times ports only against a clock that enters at a port. The views give the port capacitances, the insertion delay of ``ref_clk`` and the setup of ``ref_rst_n`` to it. The data ports are timed by their budgets (Port budgets).
    * - netlist
      - ``lingcod_cxe.v``, with ``cxe_slice`` as a module and the SRAMs and ``cxe_pll`` as cells
    * - SPEF
      - ``lingcod_cxe.spef`` and ``cxe_slice.spef``, extracted at each level
    * - SDC
-     - one file per mode (``func``, ``bypass``, ``shift``)
+     - ``lingcod_cxe_func.sdc``, ``lingcod_cxe_bypass.sdc`` and ``lingcod_cxe_shift.sdc``, our constraints read on the routed top in each mode and written out again by write_sdc. Every port budget then names its reference register by pin, and the files need neither ``SIGNOFF_MODE`` nor the sign-off command's Tcl.
    * - PLL views
      - ``cxe_pll.lef``, ``cxe_pll_ss.lib``, ``cxe_pll_tt.lib``, ``cxe_pll_ff.lib`` and the Verilog model ``cxe_pll.v``, written by us from the analog team's figures
 
