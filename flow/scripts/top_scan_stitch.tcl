@@ -20,6 +20,11 @@
 # chains (segment and SCAN_BLOCK_CHAIN_FLOPS) come out as long as our own.
 # The segment is taken from the one clock net that has enough flops within
 # the smallest distance of the pin, and it ends beside the pin.
+# In shift the reference domain's flops sit on a tree of their own, which
+# reaches them several hundred picoseconds before the engine tree reaches its
+# flops. Flops of a tree other than the engine's are therefore kept together
+# in one own chain, and every link from a flop of one tree to a flop of
+# another gets a lockup latch on the launching flop's clock.
 set block [ord::get_db_block]
 set band_height [ord::microns_to_dbu 10.0]
 set tile_size 0
@@ -36,15 +41,61 @@ proc scan_serpentine_key { x y band_height } {
 # because its output there can still be metastable in functional mode.
 set first_stage_pattern {*sync.first_stage*}
 
+# CLOCK TREES
+# A tree is named by the cell or port at its root, found by tracing the clock
+# net back through buffers, inverters and clock gates.
+proc scan_clock_tree { net } {
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 # SCAN FLOPS
 set scan_flops {}
+array set net_tree {}
+array set flop_tree {}
+array set tree_flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     set clock_net [[$inst findITerm CLK] getNet]
+    set clock_name [expr { $clock_net eq "NULL" ? "" : [$clock_net getName] }]
+    if { ![info exists net_tree($clock_name)] } {
+      set net_tree($clock_name) [expr { $clock_net eq "NULL" ? "" : [scan_clock_tree $clock_net] }]
+    }
+    set tree $net_tree($clock_name)
+    set flop_tree($inst) $tree
+    lappend tree_flops($tree) $inst
     lassign [$inst getLocation] x y
-    lappend scan_flops [list $x $y $inst [expr { $clock_net eq "NULL" ? "" : [$clock_net getName] }]]
+    lappend scan_flops [list $x $y $inst $clock_name $tree]
   }
 }
+
+# The engine tree is the one with the most scan flops.
+set engine_tree ""
+foreach tree [array names tree_flops] {
+  if { $engine_tree eq "" || [llength $tree_flops($tree)] > [llength $tree_flops($engine_tree)] } {
+    set engine_tree $tree
+  }
+}
+utl::info FLW 935 "scan flops by clock tree: [join [lmap tree [lsort [array names tree_flops]] { format "%s %d" $tree [llength $tree_flops($tree)] }] {, }]"
 
 # SCAN PORTS
 # A port that drives nothing yet starts a chain of our own. A block's scan_in
@@ -124,18 +175,20 @@ proc scan_port_net { pin } {
 # flop and -468 ps from a slice chain's end to its scan_out port. Every chain
 # therefore starts and ends on the engine-domain flop nearest each of its two
 # ports, so that only flop-to-flop links, with a whole cycle, cross the die.
+# Flops of the other trees are left out of the ends and the segments, so that
+# they stay in one own chain.
 proc scan_port_xy { block name } {
   set box [[$block findBTerm $name] getBBox]
   return [list [$box xCenter] [$box yCenter]]
 }
 
 proc scan_nearest_end { x y } {
-  upvar 1 scan_flops scan_flops taken taken first_stage_pattern first_stage_pattern
+  upvar 1 scan_flops scan_flops taken taken first_stage_pattern first_stage_pattern engine_tree engine_tree
   set best ""
   foreach flop $scan_flops {
-    lassign $flop flop_x flop_y inst
+    lassign $flop flop_x flop_y inst clock_name tree
     set name [$inst getName]
-    if { [info exists taken($inst)] || [string match u_clocks.* $name] || [string match $first_stage_pattern $name] } {
+    if { [info exists taken($inst)] || $tree ne $engine_tree || [string match $first_stage_pattern $name] } {
       continue
     }
     set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
@@ -176,6 +229,39 @@ if { [llength $block_pins] > 0 } {
   set segment_length [expr { max(0, $target - $block_chain_flops - 2) }]
 }
 
+# LOCKUP LATCHES
+# The latch is transparent while its clock is low. It holds the launching
+# flop's old value through the rising edge at which the other tree captures,
+# and passes the new one at the falling edge, so it adds no shift stage.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+if { $lockup_master eq "NULL" } {
+  utl::error FLW 937 "no lockup latch master DLLx1_ASAP7_75t_R"
+}
+set lockup_count 0
+
+proc scan_link { source sink } {
+  upvar 1 block block flop_tree flop_tree lockup_master lockup_master lockup_count lockup_count
+  set net [[$source findITerm QN] getNet]
+  if { $flop_tree($source) ne $flop_tree($sink) } {
+    set name "scan_lockup_[incr lockup_count]"
+    set latch [odb::dbInst_create $block $lockup_master $name]
+    set latch_net [odb::dbNet_create $block $name]
+    if { $latch eq "NULL" || $latch_net eq "NULL" } {
+      utl::error FLW 938 "cannot create lockup latch $name"
+    }
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+    [$latch findITerm Q] connect $latch_net
+    lassign [$source getLocation] x y
+    $latch setOrient [$source getOrient]
+    $latch setLocation [expr { $x + [[$source getMaster] getWidth] }] $y
+    $latch setPlacementStatus PLACED
+    utl::info FLW 929 "lockup latch $name from [$source getName] ($flop_tree($source)) to [$sink getName] ($flop_tree($sink))"
+    set net $latch_net
+  }
+  [$sink findITerm SI] connect $net
+}
+
 # SEGMENTS AHEAD OF BLOCK PINS
 # The segment is walked backwards from the pin, each time to the nearest
 # flop left, and on the same clock net as long as that net has flops left.
@@ -190,8 +276,8 @@ foreach entry $block_pins {
   array unset net_distances
   set nearest {}
   foreach flop $scan_flops {
-    lassign $flop x y inst clock_name
-    if { ![info exists taken($inst)] } {
+    lassign $flop x y inst clock_name tree
+    if { ![info exists taken($inst)] && $tree eq $engine_tree } {
       set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
       lappend net_distances($clock_name) [list $distance $flop]
       lappend nearest [list $distance $flop]
@@ -245,12 +331,13 @@ foreach entry $block_pins {
     set taken($inst) 1
   }
 
-  set previous [scan_port_net $pin]
-  foreach inst [concat [list $chain_head($index)] [lmap flop $segment { lindex $flop 2 }]] {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+  [$chain_head($index) findITerm SI] connect [scan_port_net $pin]
+  set previous $chain_head($index)
+  foreach inst [lmap flop $segment { lindex $flop 2 }] {
+    scan_link $previous $inst
+    set previous $inst
   }
-  $pin connect $previous
+  $pin connect [[$previous findITerm QN] getNet]
 
   # The block's scan_out pin moves to a net of its own into the tail flop,
   # and the port moves to the tail's QN net.
@@ -270,19 +357,40 @@ foreach entry $block_pins {
 }
 
 # OWN CHAIN ORDER
+# The flops of a tree other than the engine's form one group, at the tile of
+# their centre.
+array set tree_sum {}
+foreach flop $scan_flops {
+  lassign $flop x y inst clock_name tree
+  if { ![info exists tree_sum($tree)] } {
+    set tree_sum($tree) {0 0}
+  }
+  lassign $tree_sum($tree) sum_x sum_y
+  set tree_sum($tree) [list [expr { $sum_x + $x }] [expr { $sum_y + $y }]]
+}
+
 array set group_flops {}
 array set group_sum {}
 array set group_tile {}
 foreach flop $scan_flops {
-  lassign $flop x y inst clock_name
+  lassign $flop x y inst clock_name tree
   if { [info exists taken($inst)] } {
     continue
   }
+  set tile_x $x
+  set tile_y $y
+  set group_net $clock_name
+  if { $tree ne $engine_tree } {
+    lassign $tree_sum($tree) sum_x sum_y
+    set tile_x [expr { $sum_x / [llength $tree_flops($tree)] }]
+    set tile_y [expr { $sum_y / [llength $tree_flops($tree)] }]
+    set group_net "tree $tree"
+  }
   set tile {0 0}
   if { $tile_size > 0 } {
-    set tile [scan_serpentine_key [expr { $x / $tile_size }] [expr { $y / $tile_size }] 1]
+    set tile [scan_serpentine_key [expr { $tile_x / $tile_size }] [expr { $tile_y / $tile_size }] 1]
   }
-  set group "$tile $clock_name"
+  set group "$tile $group_net"
   set group_tile($group) $tile
   lappend group_flops($group) [concat [scan_serpentine_key $x $y $band_height] [list $inst]]
   if { ![info exists group_sum($group)] } {
@@ -316,6 +424,41 @@ utl::info FLW 922 "[llength $flops] scan flops in [llength $groups] groups of cl
 # OWN CHAINS
 set chains [llength $own_ports]
 set chain_length [expr { ([llength $flops] + $chains - 1) / $chains }]
+
+# A group of another tree that a cut between chains would split swaps
+# places with the engine flops on the nearer side of the cut.
+set start 0
+while { $start < [llength $flops] } {
+  set tree $flop_tree([lindex $flops $start])
+  set end $start
+  while { $end + 1 < [llength $flops] && $flop_tree([lindex $flops $end+1]) eq $tree } {
+    incr end
+  }
+  set count [expr { $end - $start + 1 }]
+  set cut [expr { ($start / $chain_length + 1) * $chain_length }]
+  if { $tree ne $engine_tree && $cut <= $end && $count <= $chain_length } {
+    set group [lrange $flops $start $end]
+    set ahead [lrange $flops [expr { $cut - $count }] [expr { $start - 1 }]]
+    set behind [lrange $flops [expr { $end + 1 }] [expr { $cut + $count - 1 }]]
+    set ahead_free [expr { [lsearch -exact -not [lmap flop $ahead { set flop_tree($flop) }] $engine_tree] < 0 }]
+    set behind_free [expr { [llength $behind] == $cut - $start
+      && [lsearch -exact -not [lmap flop $behind { set flop_tree($flop) }] $engine_tree] < 0 }]
+    if { $ahead_free && ([llength $ahead] <= [llength $behind] || !$behind_free) } {
+      set flops [lreplace $flops [expr { $cut - $count }] $end {*}$group {*}$ahead]
+      set end [expr { $cut - 1 }]
+    } elseif { $behind_free } {
+      set flops [lreplace $flops $start [expr { $cut + $count - 1 }] {*}$behind {*}$group]
+      set end [expr { $cut + $count - 1 }]
+    }
+  }
+  set start [expr { $end + 1 }]
+}
+for { set cut $chain_length } { $cut < [llength $flops] } { incr cut $chain_length } {
+  set tree $flop_tree([lindex $flops $cut])
+  if { $tree ne $engine_tree && $flop_tree([lindex $flops $cut-1]) eq $tree } {
+    utl::error FLW 936 "the flops of clock tree $tree are split between two chains"
+  }
+}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set index [lindex $own_ports $chain]
   set members [lrange $flops [expr { $chain * $chain_length }] [expr { ($chain + 1) * $chain_length - 1 }]]
@@ -323,11 +466,11 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   if { [string match $first_stage_pattern [[lindex $members end] getName]] } {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  foreach inst $members {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+  [[lindex $members 0] findITerm SI] connect [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach source [lrange $members 0 end-1] sink [lrange $members 1 end] {
+    scan_link $source $sink
   }
+  set previous [[[lindex $members end] findITerm QN] getNet]
 
   # scan_out moves from its constant driver to the chain's last QN net. The
   # tie cell is removed with its net here: left alone it keeps a net named
