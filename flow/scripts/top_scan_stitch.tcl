@@ -245,7 +245,7 @@ proc scan_link { source sink } {
   if { $flop_tree($source) ne $flop_tree($sink) } {
     set name "scan_lockup_[incr lockup_count]"
     set latch [odb::dbInst_create $block $lockup_master $name]
-    set latch_net [odb::dbNet_create $block $name]
+    set latch_net [odb::dbNet_create $block "${name}_q"]
     if { $latch eq "NULL" || $latch_net eq "NULL" } {
       utl::error FLW 938 "cannot create lockup latch $name"
     }
