@@ -44,10 +44,11 @@ proc net_drivers { net } {
 
 # CHAIN TRACE
 # Each chain is followed backwards from its scan_out port to the port that
-# feeds it, through scan flops (SI to QN, inverting), buffers, inverters and
-# the scan ports of hard blocks.
+# feeds it, through scan flops (SI to QN, inverting), lockup latches (D to Q),
+# buffers, inverters and the scan ports of hard blocks.
 set chains_file [open $::env(SCAN_CHAINS) w]
 set step_limit [llength [$block getInsts]]
+set latches 0
 for { set chain 0 } { [set port [$block findBTerm "scan_out\[$chain\]"]] != "NULL" } { incr chain } {
   set flops 0
   set inverters 0
@@ -92,6 +93,9 @@ for { set chain 0 } { [set port [$block findBTerm "scan_out\[$chain\]"]] != "NUL
       set next SI
     } elseif { [regexp {^(BUF|HB)} $master] && $pin == "Y" } {
       set next A
+    } elseif { [string match DLL* $master] && $pin == "Q" } {
+      incr latches
+      set next D
     } elseif { [regexp {^(INV|CKINV)} $master] && $pin == "Y" } {
       incr inverters
       set next A
@@ -114,6 +118,7 @@ for { set chain 0 } { [set port [$block findBTerm "scan_out\[$chain\]"]] != "NUL
 }
 close $chains_file
 utl::info FLW 952 "[$block getName]: $chain chains traced to $::env(SCAN_CHAINS)"
+utl::info FLW 954 "[$block getName]: $latches lockup latches on the chains"
 
 # PORT NAME CLASHES
 # A net that keeps a port's name after the port has moved to another net is

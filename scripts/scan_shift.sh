@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # Usage:
 #   scripts/scan_shift.sh slice [DESIGN] [--log STITCH_LOG] [--out DIR]
-#   scripts/scan_shift.sh top [DESIGN] [--log STITCH_LOG] [--slice SLICE_DESIGN] [--slice-log SLICE_STITCH_LOG] [--out DIR]
+#   scripts/scan_shift.sh top [DESIGN] [--log STITCH_LOG] [--slice SLICE_DESIGN] [--slice-log SLICE_STITCH_LOG] [--engine-delay NS] [--out DIR]
 #   scripts/scan_shift.sh selftest [SLICE_DESIGN] [--log STITCH_LOG] [--out DIR]
 # DESIGN is a placed or routed database (.odb) or a netlist (.v). The stitch
 # log is found next to a database and must be given with a netlist.
+# At the top the engine tree is simulated NS later than the reference tree
+# (1 ns unless given, about the difference of the built trees at SS), so a
+# link between the trees without a working lockup latch loses a bit.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -38,12 +41,14 @@ fi
 stitch_log=""
 slice_design=$root/build/cxe_slice/results/asap7/cxe_slice/base/3_place.odb
 slice_log=""
+engine_delay=1.0
 out=""
 while [[ $# -gt 0 ]]; do
   case $1 in
     --log) stitch_log=$2; shift 2 ;;
     --slice) slice_design=$2; shift 2 ;;
     --slice-log) slice_log=$2; shift 2 ;;
+    --engine-delay) engine_delay=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
@@ -104,7 +109,7 @@ write_netlist() {
     openroad -exit -no_init -threads 1 -log "$out/$name.netlist.log" \
     "$root/scripts/scan_netlist.tcl" > /dev/null 2>&1
   [[ -s $out/$name.v && -s $out/$name.chains ]] || fail "netlist of $input not written, see $out/$name.netlist.log"
-  grep "FLW-095[13]" "$out/$name.netlist.log"
+  grep "FLW-095[134]" "$out/$name.netlist.log"
 
   # The kit has simulation models for RVT cells only, and the threshold
   # flavour does not change a cell's function.
@@ -223,6 +228,28 @@ case $level in
     [[ -s $out/slice_logged.txt && -s $out/top_logged.txt ]] || fail "no chain lengths in the stitch logs"
     write_netlist lingcod_cxe "$design" "$out/cxe_slice.chains"
     name=lingcod_cxe
+
+    # ENGINE TREE DELAY
+    # The output of the engine's test multiplexer gets a delayed assignment.
+    # Inside the engine tree every clock moves together, so only links
+    # between the trees see the delay. It must stay below the 4 ns from the
+    # capture edge to the next scan_in change.
+    awk -v delay="$engine_delay" 'BEGIN { exit !(delay ~ /^[0-9]+(\.[0-9]+)?$/ && delay < 4) }' \
+      || fail "--engine-delay $engine_delay is not a delay from 0 to 4 ns"
+    awk -v delay="$engine_delay" '
+      index($0, "\\u_clocks.u_test_mux.u_and_or ") && !found { inside = 1; print "  wire engine_mux_undelayed;" }
+      inside && match($0, /\.Y\([^)]*\)/) {
+        net = substr($0, RSTART + 3, RLENGTH - 4)
+        $0 = substr($0, 1, RSTART - 1) ".Y(engine_mux_undelayed)" substr($0, RSTART + RLENGTH)
+        found = 1
+      }
+      { print }
+      inside && /;/ { inside = 0; if (found) print "  assign #(" delay ") " net " = engine_mux_undelayed;" }
+      END { exit !found }
+    ' "$out/lingcod_cxe.sim.v" > "$out/lingcod_cxe.delayed.v" \
+      || fail "no output of u_clocks.u_test_mux.u_and_or in $out/lingcod_cxe.sim.v"
+    mv -f "$out/lingcod_cxe.delayed.v" "$out/lingcod_cxe.sim.v"
+    echo "engine tree delayed by $engine_delay ns: $(grep -c '^ *DLL' "$out/lingcod_cxe.sim.v") lockup latches in the netlist"
     chains=$(wc -l < "$out/lingcod_cxe.chains")
     own=$(wc -l < "$out/top_logged.txt")
     slice_chains=$(wc -l < "$out/slice_logged.txt")
