@@ -53,6 +53,11 @@ while [[ $# -gt 0 ]]; do
     *) fail "unknown argument $1" ;;
   esac
 done
+
+# A delay of 0 is refused, because with #0 every chain of the placed top
+# came out one bit short.
+awk -v delay="$engine_delay" 'BEGIN { exit !(delay ~ /^[0-9]+(\.[0-9]+)?$/ && delay > 0 && delay < 4) }' \
+  || fail "--engine-delay $engine_delay is not a delay above 0 and below 4 ns"
 if [[ -z $out ]]; then
   out=$root/build/scan/$level
 fi
@@ -234,8 +239,6 @@ case $level in
     # Inside the engine tree every clock moves together, so only links
     # between the trees see the delay. It must stay below the 4 ns from the
     # capture edge to the next scan_in change.
-    awk -v delay="$engine_delay" 'BEGIN { exit !(delay ~ /^[0-9]+(\.[0-9]+)?$/ && delay < 4) }' \
-      || fail "--engine-delay $engine_delay is not a delay from 0 to 4 ns"
     awk -v delay="$engine_delay" '
       index($0, "\\u_clocks.u_test_mux.u_and_or ") && !found { inside = 1; print "  wire engine_mux_undelayed;" }
       inside && match($0, /\.Y\([^)]*\)/) {
