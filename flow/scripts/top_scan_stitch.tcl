@@ -23,8 +23,10 @@
 # In shift the reference domain's flops sit on a tree of their own, which
 # reaches them several hundred picoseconds before the engine tree reaches its
 # flops. Flops of a tree other than the engine's are therefore kept together
-# in one own chain, and every link from a flop of one tree to a flop of
-# another gets a lockup latch on the launching flop's clock.
+# in one own chain, and every link from such a flop into an engine flop gets
+# a lockup latch on the launching flop's clock. The engine tree reaches its
+# flops later than any other tree, so a link into another tree has hold to
+# spare and gets no latch, which would only take setup from it.
 set block [ord::get_db_block]
 set band_height [ord::microns_to_dbu 10.0]
 set tile_size 0
@@ -240,9 +242,9 @@ if { $lockup_master eq "NULL" } {
 set lockup_count 0
 
 proc scan_link { source sink } {
-  upvar 1 block block flop_tree flop_tree lockup_master lockup_master lockup_count lockup_count
+  upvar 1 block block flop_tree flop_tree lockup_master lockup_master lockup_count lockup_count engine_tree engine_tree
   set net [[$source findITerm QN] getNet]
-  if { $flop_tree($source) ne $flop_tree($sink) } {
+  if { $flop_tree($source) ne $engine_tree && $flop_tree($sink) eq $engine_tree } {
     set name "scan_lockup_[incr lockup_count]"
     set latch [odb::dbInst_create $block $lockup_master $name]
     set latch_net [odb::dbNet_create $block "${name}_q"]
