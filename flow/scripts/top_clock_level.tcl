@@ -37,6 +37,12 @@ proc level_registers {} {
     if { [string match g_slice* $name] || [string match u_clocks.* $name] } {
       continue
     }
+
+    # Registers off the engine clock (the reference domain's scan lockup
+    # latches) stay on their own tree.
+    if { "clk_eng" ni [lmap clock [get_property $pin clocks] { get_full_name $clock }] } {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if { $arrival in {"" INF -INF} } {
       continue
