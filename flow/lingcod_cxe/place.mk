@@ -13,9 +13,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 # Scan flops are grouped by clock net inside tiles of 50 um (scan_stitch.tcl).
 export SCAN_GROUP_TILE_UM = 50
-# Flops in each slice chain (9,345 over seven chains), which sizes the segment
-# of top flops ahead of every slice scan_in pin. The top's scan shift check
-# fails when the slice's stitch log no longer matches it.
-export SCAN_BLOCK_CHAIN_FLOPS = 1335
+# Flops in each slice chain by its scan_in bit (9,344 over seven chains, from
+# the slice's stitch log), which size the segment of top flops ahead of each
+# slice scan_in pin. The top's scan shift check fails when the slice's stitch
+# log no longer matches them.
+export SCAN_BLOCK_CHAIN_FLOPS = 1335 1335 1335 1335 1335 1335 1334
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

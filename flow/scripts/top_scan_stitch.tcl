@@ -219,16 +219,28 @@ foreach index [concat $own_ports [lmap entry $block_pins { lindex $entry 0 }]] {
 utl::info FLW 926 "[array size chain_head] chains start and end beside their ports, the farthest end [format %.1f [ord::dbu_to_microns $end_reach]] um from its port"
 
 # SEGMENT LENGTH
-set segment_length 0
+# SCAN_BLOCK_CHAIN_FLOPS gives the flops of each block chain by its scan_in
+# bit, and each segment makes its chain as long as the others.
+proc scan_block_chain_flops { pin } {
+  regexp {\[([0-9]+)\]$} [[$pin getMTerm] getName] -> bit
+  set counts $::env(SCAN_BLOCK_CHAIN_FLOPS)
+  if { $bit >= [llength $counts] } {
+    utl::error FLW 939 "SCAN_BLOCK_CHAIN_FLOPS has [llength $counts] chains, but [[$pin getInst] getName] has scan_in\[$bit\]"
+  }
+  return [lindex $counts $bit]
+}
+
+set target 0
 if { [llength $block_pins] > 0 } {
   if { ![info exists ::env(SCAN_BLOCK_CHAIN_FLOPS)] } {
     utl::error FLW 924 "[llength $block_pins] block scan_in pins are fed from ports, but SCAN_BLOCK_CHAIN_FLOPS is not set"
   }
-  set block_chain_flops $::env(SCAN_BLOCK_CHAIN_FLOPS)
   set chain_count [expr { [llength $own_ports] + [llength $block_pins] }]
-  set total_flops [expr { [llength $scan_flops] + [llength $block_pins] * $block_chain_flops }]
+  set total_flops [llength $scan_flops]
+  foreach entry $block_pins {
+    incr total_flops [scan_block_chain_flops [lindex $entry 1]]
+  }
   set target [expr { ($total_flops + $chain_count - 1) / $chain_count }]
-  set segment_length [expr { max(0, $target - $block_chain_flops - 2) }]
 }
 
 # LOCKUP LATCHES
@@ -271,8 +283,10 @@ set die [$block getDieArea]
 set penalty [expr { 2 * ([$die dx] + [$die dy]) }]
 foreach entry $block_pins {
   lassign $entry index pin
+  set block_chain_flops [scan_block_chain_flops $pin]
+  set segment_length [expr { max(0, $target - $block_chain_flops - 2) }]
   if { $segment_length == 0 } {
-    break
+    continue
   }
   lassign [$pin getAvgXY] found pin_x pin_y
   array unset net_distances
