@@ -576,8 +576,8 @@ Scan
 
 - Full scan on every flop except the reset synchronizers and the clock-good synchronizer, which are ``DFFASRHQNx1`` and have no scan twin.
 - ASAP7's scan flop has only a QN output and no reset, so every chain inverts at each flop. Our own script swaps flops for scan flops after synthesis and stitches chains after global placement. Flops are grouped by clock net (at the top inside 50 um tiles), so a chain changes clock net only between groups, and no chain ends on a synchronizer's first stage.
-- Chains hold at most about 1,500 flops. A slice has seven chains (``SLICE_SCAN_PORTS``) of 1,335 flops each (9,345 in all).
-- The top has 17 chains of its own (``TOP_OWN_SCAN_PORTS``), and ``TOP_SCAN_PORTS`` (73) includes the slices' 56. Each slice chain is entered through a segment of 156 top flops placed next to the slice's ``scan_in`` pin, so every one of the 73 chains holds 1,489 to 1,491 flops (108,809 flops in all).
+- Chains hold at most about 1,500 flops. A slice has seven chains (``SLICE_SCAN_PORTS``), six of 1,335 flops and one of 1,334 (9,344 in all).
+- The top has 17 chains of its own (``TOP_OWN_SCAN_PORTS``), and ``TOP_SCAN_PORTS`` (73) includes the slices' 56. Each slice chain is entered through a segment of 187 or 188 top flops placed next to the slice's ``scan_in`` pin, so each chain through a slice holds 1,524 flops and the top's own chains 1,506 to 1,521 (111,186 flops in all).
 - ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` are on the south edge. Shift runs at 100 MHz on ``test_clk``.
 
 Verification
