@@ -356,3 +356,33 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0
      - 3 after pass 64 (M6 spacing to the notch's blockage)
      - not read
+   * - slice rebuilt from an empty build folder on the new RTL, signed off in full (runs/25_new_layout_fixes.rst, run cxe_slice)
+     - d8716e4
+     - slice
+     - detailed route, fill, GDS, sign-off (SIGNOFF PASS, 27 passed)
+     - +10.1 in sign-off
+     - 0
+     - +7.5 at FF in sign-off
+     - 0
+     - 0 after 53.7 minutes at eight threads (410,322 um)
+     - 12,880 um2
+   * - trial top on the slice's clock-tree views (runs/25_new_layout_fixes.rst)
+     - d8574d1
+     - top
+     - tree stage, stopped in global route
+     - -101.7 after the tree
+     - -11,666
+     - -481.9 (the reference flops levelled apart)
+     -
+     -
+     -
+   * - top on the routed slice's views, first placement (runs/25_new_layout_fixes.rst)
+     - d8716e4
+     - top
+     - global route, stopped in its repair
+     - -174.9 after the tree
+     - -7,664
+     - -40.2 after 6,012 buffers (tree stage)
+     - 0 (2,779,559 um)
+     - not run
+     - not read
