@@ -386,3 +386,13 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (2,779,559 um)
      - not run
      - not read
+   * - top on the routed slice's views, placement of commit e9fee14 (runs/25_new_layout_fixes.rst)
+     - e9fee14
+     - top
+     - global route (its repair not ended when recorded)
+     - -240.2 after the tree
+     - -7,505
+     - -41.2 after 8,281 buffers (tree stage)
+     - 0 (2,779,309 um)
+     - not run
+     - not read
