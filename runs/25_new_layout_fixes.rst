@@ -102,7 +102,7 @@ The new bench run ``host_rate_four_lanes`` sends four records a beat with all fo
      - 3608 to 3663 (mean 3637)
      - 3586 to 3655 (mean 3624)
    * - receive aggregate, bench seed
-     - 2619 (RTL of commit 0a55d55, the same top RTL)
+     - 2619 (run dec_2, commit 0a55d55)
      - 2637
 
 The workload run, whose records have about a tenth of their lanes zero, reads a little lower at the bench's seed; over six seeds the two designs lie within each other's spread, and both stay above 3,500. The whole bench passes, 16 of 16 items (run bench_new, 401 s).
