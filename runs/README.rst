@@ -389,7 +389,7 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
    * - top on the routed slice's views, placement of commit e9fee14 (runs/25_new_layout_fixes.rst)
      - e9fee14
      - top
-     - global route (its repair not ended when recorded)
+     - tree stage; global route 0 overflow, its repair stopped unfinished
      - -240.2 after the tree
      - -7,505
      - -41.2 after 8,281 buffers (tree stage)
