@@ -225,7 +225,7 @@ The top was then built on the routed slice's views (``make -o build/cxe_slice/ab
 
 M2 carried 31.5% of its capacity, M3 28.8%, M4 37.7%, M5 13.4%, M6 35.6% and M7 1.8%. The top's scan shift check then failed on that placement, before any simulation: the slice now has six chains of 1,335 flops and one of 1,334 (its ``send_idle`` flop is gone), and the eight chains through each slice's short chain held 1,523 flops against the 1,524 they were balanced for. The stitch now sizes each segment for its own slice chain (commit e9fee14), and the top was stopped during the global-route stage's repair and built again from placement.
 
-The second placement (commit e9fee14) gives the stitch's new lengths: 56 chains of 1,524 flops through the slices (188 or 189 top flops ahead of each slice chain), 16 own chains of 1,521 and one of 1,506, and one lockup latch, from ``pll_reset_delay[1]`` into the south-east branch's near row tap. ``scripts/scan_shift.sh top`` on this placement with the slice's routed netlist passes every chain (73 chains, 363 s). Its tree stage ended at setup -240.2 ps (TNS -7,504.9 ps, 41 endpoints at the end of the repair) and hold -41.2 ps after 8,281 hold buffers, with the mean engine insertion at 879.2 ps at SS and 557.7 ps at FF and the reference tree at 166.8 ps. Its global route has 0 overflow after 14 extra iterations, 2,779,309 um of wire on 154,268 nets (M2 31.6%, M3 28.8%, M4 37.7%, M5 13.4%, M6 35.5% and M7 1.8% of capacity). The repair that follows in the same stage worked through about 83,000 of its nets in 80 minutes and was stopped unfinished at the end of the session, so the global-route stage is to be run again.
+The second placement (commit e9fee14) gives the stitch's new lengths: 56 chains of 1,524 flops through the slices (188 or 189 top flops ahead of each slice chain), 16 own chains of 1,521 and one of 1,506, and one lockup latch, from ``pll_reset_delay[1]`` into the south-east branch's near row tap. ``scripts/scan_shift.sh top`` on this placement with the slice's routed netlist passes every chain (73 chains, 363 s). Its tree stage ended at setup -240.2 ps (TNS -7,504.9 ps, 41 endpoints at the end of the repair) and hold -41.2 ps after 8,281 hold buffers, with the mean engine insertion at 879.2 ps at SS and 557.7 ps at FF and the reference tree at 166.8 ps. Its global route has 0 overflow after 14 extra iterations, 2,779,309 um of wire on 154,268 nets (M2 31.6%, M3 28.8%, M4 37.7%, M5 13.4%, M6 35.5% and M7 1.8% of capacity). The repair that follows in the same stage worked through about 83,000 of its nets in 80 minutes and was stopped unfinished, so the global-route stage is to be run again.
 
 An sta run of our own on that tree stage's database (placement parasitics, SS) named the worst setup paths:
 
