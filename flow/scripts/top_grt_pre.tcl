@@ -75,31 +75,44 @@ foreach shared $shared_nets {
 utl::info FLW 950 "$buffer_index slice pin buffers on [llength $shared_nets] shared nets"
 estimate_parasitics -placement
 
-# SCAN ENABLE AND TEST MODE
-# The constraints hold scan_en and test_mode by case analysis in func, so the
-# resizer leaves both nets alone, and scan_en would reach every top scan flop
-# straight from its port. They are buffered here with the case analysis lifted,
-# as in the slice.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_design_helper
-set_case_analysis 0 $test_ports
-
 # REPAIR MARGINS
 # Repair after global route left no slew miss on its own estimate, yet the
 # routed top of commit 38bd8e0 had 902 pins over the 320 ps limit at SS in
 # sign-off's extraction (runs/22_top_first_signoff.rst), worst 793 ps on a
-# slice pin buffer's input. The repair after global route aims 30% under the
-# slew limit and 20% under the capacitance limit. Set here, the margins took
-# the repair above from 3 to over 35 minutes.
+# slice pin buffer's input. Repair aims 30% under the slew limit and 20% under
+# the capacitance limit.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
+
+# SLEW AND CAPACITANCE REPAIR, BEFORE GLOBAL ROUTE
+# The constraints hold scan_en and test_mode by case analysis in func, so the
+# resizer leaves both nets alone, and scan_en would reach every top scan flop
+# straight from its port. They are repaired here with the case analysis
+# lifted, as in the slice, together with every other net, on placement
+# parasitics and with the margins above.
+# The flow's repair after global route re-routes each net it touches: with
+# the margins it took 51 minutes on the rebuild of commit 0bba32c
+# (runs/23_top_rebuild_global_route.rst) and had covered 83,000 of 157,000
+# nets after 80 minutes on the placement of commit e9fee14
+# (runs/25_new_layout_fixes.rst). It is left out below; what the estimate
+# here misses is repaired on the routed top's extracted parasitics in the
+# routed ECO (top_eco.tcl), which checks every net.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design_helper
+set_case_analysis 0 $test_ports
 
 detailed_placement
 check_placement -verbose
 
 # TIMING REPAIR
 source [file join [file dirname [info script]] top_repair_bound.tcl]
+
+# NO REPAIR_DESIGN AFTER GLOBAL ROUTE
+# See SLEW AND CAPACITANCE REPAIR above.
+proc repair_design_helper { } {
+  utl::info FLW 951 "repair_design after global route left out: done before it on placement parasitics, and in the routed ECO"
+}
 
 # SETUP ONLY
 # Hold is repaired at the tree stage. After global route the hold repair found
