@@ -358,6 +358,11 @@ runs/cxe_slice_place.png: $(SLICE)/place.done
 runs/lingcod_cxe_place.png: $(TOP)/place.done
 	$(call picture,$(TOP_RESULTS)/3_place.odb,$(TOP)/place_boxes.txt,$@,1400)
 
+# The routed top before fill (5_2_route), drawn the same way, for a routed
+# database that has no GDS yet.
+runs/lingcod_cxe_route.png: $(TOP)/route.done
+	$(call picture,$(TOP_RESULTS)/5_2_route.odb,$(TOP)/route_boxes.txt,$@,1400)
+
 # EARLY SLICE VIEWS
 # Views written from the slice's placement or clock-tree database, one corner
 # a session as for the routed ones. Each is written in a work folder of its

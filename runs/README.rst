@@ -396,3 +396,13 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (2,779,309 um)
      - not run
      - not read
+   * - top: new global-route stage (slew repair before global route) and detailed route (runs/26_top_new_layout_route.rst)
+     - 007617b
+     - top
+     - detailed route; routed ECO stopped in its routing
+     - -74.6 at global route; -277.0 routed before repair (project constraints, SS and FF)
+     - -1,273 at global route (endpoints)
+     - -99.3 routed before repair; -61.0 after the ECO's repairs, unrouted
+     - 0 (2,793,122 um)
+     - 0 after 173.2 minutes at fourteen threads (2,434,172 um)
+     - not read
