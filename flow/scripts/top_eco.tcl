@@ -152,6 +152,20 @@ if { $eco_dry } {
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The routed database keeps every net's route guides, and the detailed router
+# routes each net that has guides, over the wires kept: on the top of commit
+# 007617b it routed all 157,000 nets again and counted nearly three million
+# violations in its first pass. Only the nets that lost their wires keep
+# their guides here.
+set guides_cleared 0
+foreach net [$block getNets] {
+  if { [$net getWire] != "NULL" && [llength [$net getGuides]] > 0 } {
+    $net clearGuides
+    incr guides_cleared
+  }
+}
+puts $eco_log "nets whose wires were kept, guides cleared: $guides_cleared"
+utl::info FLW 964 "ECO: guides cleared on $guides_cleared nets that keep their wires"
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
