@@ -129,6 +129,6 @@ Routed ECO
 
 These figures are on the routed wires but before the ECO's own cells were routed, so they are estimates for the new nets. Legalisation with the routed cells locked passed on the first try: 2,851 cells added, and 4,038 routed nets lost their wires.
 
-The ECO's detailed route did not route incrementally. Its track assignment took 841,809 vertical wires, against 826,532 in the full route: the routed database holds route guides for 157,030 of its 157,101 nets (counted on ``5_3_fillcell.odb``), and the router routes every net that has guides, on top of the wires that the ECO kept. Ten minutes and 20% into its first pass it counted 2,966,576 violations at 37 GB of memory, and it was stopped; it writes nothing before its end, so ``5_route.odb`` is still the router's result without the ECO, and ``eco.done`` is not set. ``dbNet clearGuides`` removes a net's guides (tried on one net of a copy of ``5_3_fillcell.odb``); clearing the guides of every net that keeps its wires, before the ECO's detailed route, has not been run. Until it is, the routed ECO cannot serve the top.
+The ECO's detailed route did not route incrementally. Its track assignment took 841,809 vertical wires, against 826,532 in the full route: the routed database holds route guides for 157,030 of its 157,101 nets (counted on ``5_3_fillcell.odb``), and the router routes every net that has guides, on top of the wires that the ECO kept. Ten minutes and 20% into its first pass it counted 2,966,576 violations at 37 GB of memory, and it was stopped; it writes nothing before its end, so ``5_route.odb`` is still the router's result without the ECO, and ``eco.done`` is not set. Commit d68b516 clears, after the incremental global route, the guides of every net that keeps its wires (152,990 nets), and the stage was run again from the same input (``make -o build/cxe_slice/abstract.done top-eco NUM_CORES=14``). Its repairs gave the same figures as above, and its track assignment took 54,115 vertical wires, so the router now took only the changed nets. Its first pass still counted 1,661,335 violations 10% of the way, 2,969,889 at 20% and 3,394,415 at 30% (13 minutes in, 33 GB); the router's marker warnings in the log name new nets of the ECO, on M2 (462) and M3 (920). It was stopped, and the cause was not found in this session. Until it is, the routed ECO cannot serve the top.
 
 Not run on the current design: the routed ECO's routing, fill, GDS and final report; flat timing, the clock report, the layout checks, the scan shift check and ``make handoff`` on a routed top; the top's sign-off. Before the route ended, a dry run of a copy of the ECO script, with placement parasitics in place of the extraction and without the incremental global route, on a copy of the global-route database (one thread, 21 minutes), had passed every step up to routing; a dry run stops before routing, so it could not show this.
