@@ -186,18 +186,40 @@ $(TOP)/route.done: $(TOP)/route.key
 
 # ROUTED ECO
 # Slew, capacitance, hold and then setup are repaired on the routed top's own
-# extracted parasitics, and only the nets whose pins changed are routed again
-# (flow/scripts/top_eco.tcl). Its input is the routed database before the
-# final report (5_3_fillcell.odb) and its output replaces 5_route.odb, so the
-# stage can be run again from the same input.
+# extracted parasitics, and only the nets whose pins changed are routed again.
+# Stage eco_edit extracts the routed database before the final report
+# (5_3_fillcell.odb; flow/scripts/top_eco_rc.tcl), repairs it and writes
+# 5_4_eco.odb (flow/scripts/top_eco.tcl); stage eco routes that into
+# 5_route.odb (flow/scripts/top_eco_route.tcl). Each stage can be run again
+# from its input. With TOP_ECO=0, the default until the ECO's detailed route
+# completes on the top (runs/27_top_routed_eco.rst), stage eco keeps the
+# router's result as 5_route.odb; make top-final TOP_ECO=1 runs the ECO.
+TOP_ECO ?= 0
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=10 ECO_HOLD_PASSES=50
 
-$(TOP)/eco.key: FORCE | $(TOP)/route.done
-	$(call stage_key,$(TOP)/route.key,flow/scripts/top_eco.tcl,$(TOP_ECO_SETTINGS))
+$(TOP)/eco_edit.key: FORCE | $(TOP)/route.done
+	$(call stage_key,$(TOP)/route.key,flow/scripts/top_eco_rc.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_figures.tcl,$(TOP_ECO_SETTINGS))
 
-$(TOP)/eco.done: $(TOP)/eco.key
+$(TOP)/eco_edit.done: $(TOP)/eco_edit.key
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_rc.tcl RUN_LOG_NAME_STEM=5_4_eco_rc
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
+
+ifeq ($(TOP_ECO),1)
+$(TOP)/eco.key: FORCE | $(TOP)/eco_edit.done
+	$(call stage_key,$(TOP)/eco_edit.key,flow/scripts/top_eco_route.tcl,eco 1)
+
+$(TOP)/eco.done: $(TOP)/eco.key
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	touch $@
+else
+$(TOP)/eco.key: FORCE | $(TOP)/route.done
+	$(call stage_key,$(TOP)/route.key,/dev/null,eco $(TOP_ECO) $(TOP_ECO_SETTINGS))
+
+$(TOP)/eco.done: $(TOP)/eco.key
+	cp -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+endif
 
 # The top's GDS takes in the routed slice's. The PLL is a hard macro with a
 # LEF and timing views only, so its cell stays empty in the GDS.
@@ -211,13 +233,14 @@ $(TOP)/final.done: $(TOP)/final.key
 	$(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(TOP_GDS_MERGED) 'GDS_ALLOW_EMPTY=$(TOP_GDS_EMPTY)'
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco-edit top-eco top-final
 top-synth: $(TOP)/synth.done
 top-floorplan: $(TOP)/floorplan.done
 top-place: $(TOP)/place.done
 top-cts: $(TOP)/cts.done
 top-global-route: $(TOP)/global_route.done
 top-route: $(TOP)/route.done
+top-eco-edit: $(TOP)/eco_edit.done
 top-eco: $(TOP)/eco.done
 top-final: $(TOP)/final.done
 

@@ -4,8 +4,11 @@
 # room. Every cell that was routed keeps its place; only new and resized cells
 # are legalised, and only nets whose pins changed lose their wires and are
 # routed again, by global route in incremental mode and the detailed router.
-# Run by the Makefile (stage eco) between detailed route and the final report,
-# from 5_3_fillcell.odb to 5_route.odb, so it can be run again from its input.
+# Run by the Makefile (stage eco_edit) between detailed route and the final
+# report, from 5_3_fillcell.odb, after flow/scripts/top_eco_rc.tcl has written
+# the parasitics it reads. It writes 5_4_eco.odb, with the new nets' route
+# guides and without fillers, which flow/scripts/top_eco_route.tcl (stage eco)
+# routes into 5_route.odb; each can be run again from its input.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -14,12 +17,13 @@ set eco_report $::env(REPORTS_DIR)/5_4_eco.rpt
 set eco_dry [expr { [info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) }]
 
 # PARASITICS
-# Extracted once from the routed wires, and read at each corner, as the final
-# report does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted from the routed wires in a session of their own
+# (top_eco_rc.tcl), since extraction rewrites the wires that the detailed
+# router later reads, and read at each corner, as the final report does.
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
-write_spef $eco_spef
+if { ![file exists $eco_spef] } {
+  utl::error FLW 966 "ECO parasitics $eco_spef missing: run flow/scripts/top_eco_rc.tcl first"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_spef
 }
@@ -30,16 +34,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 source $::env(TOP_CONSTRAINTS)
 
-proc eco_figures { when } {
-  # The timer's own unit is the second.
-  set line "$when: setup WNS [format %.1f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps,"
-  append line " hold WNS [format %.1f [expr { [sta::worst_slack_cmd min] * 1e12 }]] ps,"
-  append line " setup endpoints [sta::endpoint_violation_count max],"
-  append line " hold endpoints [sta::endpoint_violation_count min],"
-  append line " slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
-  utl::info FLW 960 $line
-  puts $::eco_log $line
-}
+source [file join [file dirname [info script]] top_eco_figures.tcl]
 set eco_log [open $eco_report w]
 puts $eco_log "# Routed ECO of [clock format [clock seconds] -gmt 1] (written by flow/scripts/top_eco.tcl)"
 eco_figures "before"
@@ -150,35 +145,8 @@ if { $eco_dry } {
   exit
 }
 
-# ROUTING
+# GUIDES
+# Incremental global route gives guides to the nets that lost their wires.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# The routed database keeps every net's route guides, and the detailed router
-# routes each net that has guides, over the wires kept: on the top of commit
-# 007617b it routed all 157,000 nets again and counted nearly three million
-# violations in its first pass. Only the nets that lost their wires keep
-# their guides here.
-set guides_cleared 0
-foreach net [$block getNets] {
-  if { [$net getWire] != "NULL" && [llength [$net getGuides]] > 0 } {
-    $net clearGuides
-    incr guides_cleared
-  }
-}
-puts $eco_log "nets whose wires were kept, guides cleared: $guides_cleared"
-utl::info FLW 964 "ECO: guides cleared on $guides_cleared nets that keep their wires"
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef_out $::env(RESULTS_DIR)/5_4_eco_out.spef
-write_spef $eco_spef_out
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_spef_out
-}
-eco_figures "after routing"
 close $eco_log
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,53 @@
+# ROUTED ECO: ROUTING
+# Routes the nets that the ECO (flow/scripts/top_eco.tcl) left without wires,
+# from 5_4_eco.odb to 5_route.odb, puts the fillers back and gives the
+# figures on the routed top's own extracted parasitics. Run by the Makefile
+# (stage eco).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set eco_log [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
+source [file join [file dirname [info script]] top_eco_figures.tcl]
+
+# GUIDES
+# The routed database keeps every net's route guides, and the detailed router
+# routes each net that has guides: on the top of commit 007617b it routed all
+# 157,000 nets again. Only the nets without wires keep their guides.
+set guides_cleared 0
+set to_route 0
+foreach net [$block getNets] {
+  if { [llength [$net getGuides]] == 0 } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    $net clearGuides
+    incr guides_cleared
+  } else {
+    incr to_route
+  }
+}
+puts $eco_log "nets whose wires were kept, guides cleared: $guides_cleared; nets with guides to route: $to_route"
+utl::info FLW 964 "ECO: guides cleared on $guides_cleared nets that keep their wires, $to_route nets to route"
+
+# ROUTING
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# AFTER
+# The database is written before extraction, which rewrites its wires.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef_out $::env(RESULTS_DIR)/5_4_eco_out.spef
+write_spef $eco_spef_out
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_spef_out
+}
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+eco_figures "after routing"
+close $eco_log
