@@ -92,6 +92,16 @@ name = "eng_clk_*"
 modes = ["bypass", "shift"]
 output_ns = [0.0, 9.4]
 
+# SCAN LOCKUP LATCH
+# The scan stitch puts one lockup latch on the reference group's scan link
+# into the engine tree (flow/scripts/top_scan_stitch.tcl): it holds the
+# reference flop's old value through the engine tree's late capture edge in
+# shift, so that link has no hold race. It is the netlist's only latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_1"]
+reason = "scan lockup latch on the reference group's link into an engine chain, inserted by the scan stitch"
+
 # RESERVED AND FIXED PORT BITS
 # Interface, Host-in records: bits [127:113] of each of the four records in a
 # beat are reserved and 0, and nothing reads them.
