@@ -43,3 +43,110 @@ The routed top without the ECO
 ``make -o build/cxe_slice/abstract.done top-final NUM_CORES=14`` with ``TOP_ECO=0``: fill, final report and GDS in 16 minutes. The picture is the final GDS, M4 to M6 (``make runs/lingcod_cxe_final.png``).
 
 .. image:: lingcod_cxe_final.png
+
+Sign-off by groups
+------------------
+
+``signoff run signoff/lingcod_cxe.toml --record`` by groups, each in a folder of its own, started together after the final stage: ``--only timing`` at four threads (run s10_timing), ``--only layout`` at two (s10_layout), ``--only lock,logic,gatesim,levels`` at two (s10_logic), and, after the scan lockup latch was listed (commit 7355ef3), ``--only structure`` at one (s10_structure). DRC and LVS were not run: the decks at the top take about 28 CPU-hours and 21 GB at eight threads (``runs/22_top_first_signoff.rst``, ``runs/24_top_rebuild_routed.rst``), which did not fit beside the other groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - lock, equiv, crossings
+     - pass, 2 of 2, 6 of 6 and 8 of 8
+     - s10_logic
+   * - rtl
+     - pass, 7 of 7; 2,877 of 113,896 compare points rest on 20,000 random cycles, the rest are proved (2,018 s)
+     - s10_logic
+   * - structure
+     - failed on one latch not listed, ``scan_lockup_1``, the scan lockup latch; listed with its reason, it passes 7 of 7
+     - s10_logic, s10_structure
+   * - gatesim
+     - every one of 24 items passes; the check fails only because its pending row was left, which is now removed
+     - s10_logic
+   * - levels
+     - every item passes (the slice's whole run of commit d8716e4 holds for this GDS and RTL); fails only because its pending row was left, which is now removed
+     - s10_logic
+   * - size
+     - open: 111,900 cells without buffers and ties, against 48,000
+     - s10_logic
+   * - placement, power, grid, macros
+     - pass, 4 of 4, 4 of 4 (332.2 mW), 9 of 9 and 11 of 11
+     - s10_layout
+   * - routing
+     - every item passes (no open, short or rule violation, 2,434,172 um; 4,011 s); fails only because its pending row was left, which is now removed
+     - s10_layout
+   * - ir
+     - open, 1 of 3: VDD 2.127% (14.9 mV at slice 5), VSS 4.999% (35.0 mV at the PLL), against 1.6%; VDDPLL passes
+     - s10_layout
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+     - s10_layout
+   * - parasitics, corners
+     - pass, 3 of 3 and 14 of 14
+     - s10_timing
+   * - slack
+     - open, 37 of 54: setup -277.0 ps at SS in func (1,077 endpoints; the south-west branch near row tap's FIFO count into its down_data), -63.3 ps at TT; output_setup -252.9 ps at SS on ``eng_clk_west``; hold -103.6 ps at SS (319 endpoints), -88.0 ps at TT, -99.3 ps at FF (1,825 endpoints), on scan-input and scan paths into branch flops' SI pins; bypass and shift within 3 ps of func for hold, and shift setup passes
+     - s10_timing
+   * - electrical
+     - open, 0 of 19: 693 pins over the slew limit at SS (153 at TT, 161 at FF), worst ``place32808/A`` at 892.3 ps; 2 pins over the capacitance limit at SS (3 at FF)
+     - s10_timing
+   * - record
+     - the layout and logic groups wrote their figures to ``runs/signoff.csv`` (synthesized cells 123,967, cell area 25,476 um2, core 406,470 um2, wire 2,434,172 um, power 332.23 mW)
+     - s10_layout, s10_logic
+   * - drc, lvs
+     - not run (see above)
+     -
+   * - design, bench, coverage, mutants
+     - not run on this build; they read no layout, and passed on this RTL in runs bench_new and top_mutants and in CI
+     -
+
+Own checks
+----------
+
+On the same build; each command as the README gives it, with ``CHECK_STAGE=routed``.
+
+- ``make flat-timing`` (both netlists, each slice copy's SPEF, four threads, 53 minutes for six runs): every register clock pin has a rising edge in every mode, shift included (0 of 111,233 in shift, 0 of 111,234 in func and bypass). In func, setup -277.0 ps at SS (TNS -59,392.7 ps) and hold -138.5 ps at SS and -147.5 ps at FF (TNS -279,184.3 ps); the worst boundary path at FF runs from slice 3's flit output into the south-west branch tap's local FIFO (-147.5 ps), which sign-off, reading the slice from its Liberty views, sees 48 ps better. In bypass, setup -270.3 ps at SS (engine clock outputs) and hold -141.4 ps at SS and -147.5 ps at FF. In shift, setup -245.9 ps at SS, only on the engine clock outputs (``eng_clk_west``, and ``eng_clk_notch`` at -207.7 ps), and hold -145.4 ps at SS and -147.5 ps at FF, on the same paths as in func. On the rebuild of commit 0bba32c, shift had read hold -780.3 ps at SS and -487.9 ps at FF, measured with the clocks stopped at every clock gate and so from the wrong reference (``runs/24_top_rebuild_routed.rst``).
+- ``make clock-report``: skew 196.4 ps over 111,218 sinks behind the gate (slice 7 at 815.0 ps to a flop of host-out's sink 2 at 1,011.4 ps), insertion 1,011.4 ps, against 100 ps and 600 ps; the top's registers 845.8 to 1,011.4 ps (mean 906.4), each slice 93 ps of spread (means 855.1 to 883.8 ps); the engine clock outputs at 759.8 ps (``eng_clk_west``) and 717.9 ps (``eng_clk_notch``) against 600 ps. The annotation item now passes: the trees' dummy loads no longer count.
+- ``make check-layout``: passes: no SLVT cell at either level, slice utilization 0.527, channels 9.94 to 10.08 um, no cell within 8 um of the PLL and no other signal net over it below M8.
+- ``make scan-shift-top`` on the routed netlists of both levels (``SCAN_SLICE_DB`` and ``SCAN_TOP_DB`` at ``6_final.odb``): SCAN SHIFT PASS, 73 chains, 458 s, one lockup latch on the chains, with the engine tree delayed by 1 ns in the simulation.
+- ``make handoff`` (two threads, 16 minutes): the LEF (796.8 x 511.92 um with the notch as OVERLAP, 13 obstructions cut back to the outline), ``lingcod_cxe_ss.lib`` and ``lingcod_cxe_ff.lib`` (2,215 pins; arcs only on ``ref_clk`` and ``ref_rst_n``), one SDC per mode, both netlists, the GDS, both levels' SPEF and the PLL views in ``build/handoff``.
+
+Hold of the scan link through the lockup latch, a probe of our own on the flat routed top (``scripts/flat_timing.tcl`` loaded with its report left out, then ``find_timing_paths`` through ``scan_lockup_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - into the latch, hold
+     - out of the latch into the engine flop's SI, hold
+     - out of the latch, setup
+   * - shift, SS
+     - +98.8 ps
+     - +4,462.4 ps
+     - +5,292.6 ps
+   * - shift, FF
+     - +38.2 ps
+     - +4,648.4 ps
+     - +5,184.4 ps
+   * - bypass, SS
+     - +98.8 ps
+     - +4,489.4 ps
+     - +5,255.9 ps
+   * - bypass, FF
+     - +38.2 ps
+     - +4,662.1 ps
+     - +5,165.8 ps
+   * - func, SS
+     - +98.8 ps
+     - no path: the hold between the reference and engine clocks is a false path of the clock-domain crossing
+     - +784.9 ps
+   * - func, FF
+     - +38.2 ps
+     - no path (as at SS)
+     - +906.7 ps
+
+The latch (``DLLx3`` after the flow's sizing) sits on the link from ``pll_reset_delay[1]``, the last reference-domain flop of its chain, into the south-east branch's near row tap. In shift the latch opens at the falling edge of the test clock, so the engine flop, which captures about 875 ps after the rising edge at SS, sees the new value half a period later; without the latch the same link had read -2,725.6 ps on a trial clock tree (``runs/25_new_layout_fixes.rst``).

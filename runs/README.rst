@@ -406,3 +406,13 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (2,793,122 um)
      - 0 after 173.2 minutes at fourteen threads (2,434,172 um)
      - not read
+   * - top: routed ECO's extraction apart (stopped with DRT-1231), and the routed top without the ECO to GDS and sign-off by groups (runs/27_top_routed_eco.rst)
+     - b50a9a1
+     - top
+     - final stage and GDS, no routed ECO; sign-off by groups (runs s10_timing, s10_layout, s10_logic), no DRC or LVS
+     - -277.0 (sign-off, SS, func)
+     - -55,860 (sign-off, SS, func)
+     - -99.3 at FF (sign-off); -147.5 at FF in flat timing
+     - 0 (2,793,122 um)
+     - 0 (2,434,172 um); sign-off's routing check passes
+     - 25,476 um2 (sign-off's cell area)

@@ -18,9 +18,9 @@ cxe_slice,setup_slack_ns,0.010091
 cxe_slice,synth_cells,46621
 cxe_slice,timed_endpoints,39624
 cxe_slice,wire_length_um,410322
-lingcod_cxe,cell_area_um2,24130.2
+lingcod_cxe,cell_area_um2,25475.6
 lingcod_cxe,core_area_um2,406470
 lingcod_cxe,die_area_um2,407898
-lingcod_cxe,power_mw,331.971
-lingcod_cxe,synth_cells,116728
-lingcod_cxe,wire_length_um,2.34774e+06
+lingcod_cxe,power_mw,332.232
+lingcod_cxe,synth_cells,123967
+lingcod_cxe,wire_length_um,2.43417e+06

@@ -10,28 +10,24 @@ set eco_log [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
 source [file join [file dirname [info script]] top_eco_figures.tcl]
 
 # GUIDES
-# The routed database keeps every net's route guides, and the detailed router
-# routes each net that has guides: on the top of commit 007617b it routed all
-# 157,000 nets again. Only the nets without wires keep their guides.
-set guides_cleared 0
+# Every net keeps its route guides, so the router takes every net again,
+# starting from the wires that are kept. A net left with wires but no guides
+# is taken from its wires alone, and on the top that stopped the router on a
+# pin with no access point inside its window (DRT-1231;
+# runs/27_top_routed_eco.rst).
 set to_route 0
 foreach net [$block getNets] {
-  if { [llength [$net getGuides]] == 0 } {
-    continue
-  }
-  if { [$net getWire] != "NULL" } {
-    $net clearGuides
-    incr guides_cleared
-  } else {
+  if { [llength [$net getGuides]] > 0 && [$net getWire] == "NULL" } {
     incr to_route
   }
 }
-puts $eco_log "nets whose wires were kept, guides cleared: $guides_cleared; nets with guides to route: $to_route"
-utl::info FLW 964 "ECO: guides cleared on $guides_cleared nets that keep their wires, $to_route nets to route"
+puts $eco_log "nets without wires to route: $to_route; every net keeps its guides"
+utl::info FLW 964 "ECO: $to_route nets without wires to route; every net keeps its guides"
 
 # ROUTING
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64 \
+  -drc_report_iter_step 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
