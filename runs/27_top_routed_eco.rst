@@ -33,7 +33,9 @@ The ECO run again
 
     [ERROR DRT-1231] Pin u_host_out.u_output.skid_data\[293\]$_DFF_P_/SE does not have access point
 
-The flop, its master and its site are unchanged by the ECO, its scan-enable net ``net55479`` kept its wires, and the ECO added no cell within 2 um of it (the only neighbours that changed are fillers, which the ECO removes before routing; probe on the ECO's database, written by a copy of the stage). The nets that keep their wires had their guides cleared, so that the router would take only the changed nets; a net without guides but with wires is then taken from its wires alone, and where a pin's access points lie outside the router's window that the wire reaches, the router stops. That is our reading of the message and of where it stopped, not a proof.
+The flop, its master and its site are unchanged by the ECO, its scan-enable net ``net55479`` kept its wires, and the ECO added no cell within 2 um of it (the only neighbours that changed are fillers, which the ECO removes before routing; probe on the ECO's database, written by a copy of the stage). The nets that keep their wires had their guides cleared, so that the router would take only the changed nets, and a first reading was that a net with wires but without guides is taken from its wires alone and stops the router where a pin's access points lie outside the window that the wire reaches.
+
+A second run kept every net's guides (commit 371c6ed, ``make -o build/cxe_slice/abstract.done top-eco TOP_ECO=1 NUM_CORES=10``, from the ECO's database of the edit stage, whose repairs gave the same figures again). The router took every net again (841,809 vertical track-assignment wires), counted 7,820 violations at 10% of its first pass (5.7 minutes), 11,283 at 20%, 12,525 at 30%, 18,455 at 40% and 19,523 at 50% (20.7 minutes, 25 GB), and stopped with DRT-1231 on the same pin. So the guides were not the cause: by the router's source, its first pass on a routed database takes each net that has wires from those wires, guides or none, and this pin is reached so on both runs.
 
 The same commit splits the ECO into two stages, so that routing can be tried again from the repaired database: ``eco_edit`` (extraction, repairs, legalisation, incremental global route; writes ``5_4_eco.odb``) and ``eco`` (``flow/scripts/top_eco_route.tcl``: guides, detailed route, fill, figures; writes ``5_route.odb``). Until the ECO's route completes on the top, the Makefile's default is ``TOP_ECO=0``, which keeps the router's result as ``5_route.odb``.
 
@@ -94,8 +96,17 @@ Sign-off by groups
    * - electrical
      - open, 0 of 19: 693 pins over the slew limit at SS (153 at TT, 161 at FF), worst ``place32808/A`` at 892.3 ps; 2 pins over the capacitance limit at SS (3 at FF)
      - s10_timing
+   * - constrained, exceptions
+     - pass, 26 of 26 and 3 of 3
+     - s10_timing
+   * - clocks
+     - failed, 11 of 15: port skew 58.4 ps against 55.6 ps in func at SS (65 of 2,595 port registers); clock slew 168.1 ps against 60 ps at TT on 74 far host-out sink flops, in every mode
+     - s10_timing
+   * - sdc
+     - failed, 27 of 30: the engine clock outputs' minimum output delay, set against the ideal clock edge, reads 0.850 ns against the registers' mean clock arrival, where the budget wants at most 0 (and likewise in bypass and shift); the constraint audit of the three modes took 2 h 54 min of the group's run
+     - s10_timing
    * - record
-     - the layout and logic groups wrote their figures to ``runs/signoff.csv`` (synthesized cells 123,967, cell area 25,476 um2, core 406,470 um2, wire 2,434,172 um, power 332.23 mW)
+     - the timing group wrote its figures to ``runs/signoff.csv`` (setup -277.0 ps, hold -106.1 ps, 232,790 timed endpoints, 21 exceptions over 406 endpoints); the layout and logic groups wrote their figures to ``runs/signoff.csv`` (synthesized cells 123,967, cell area 25,476 um2, core 406,470 um2, wire 2,434,172 um, power 332.23 mW)
      - s10_layout, s10_logic
    * - drc, lvs
      - not run (see above)

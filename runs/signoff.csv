@@ -21,6 +21,13 @@ cxe_slice,wire_length_um,410322
 lingcod_cxe,cell_area_um2,25475.6
 lingcod_cxe,core_area_um2,406470
 lingcod_cxe,die_area_um2,407898
+lingcod_cxe,excepted_endpoints,406
+lingcod_cxe,exceptions,21
+lingcod_cxe,hold_slack_ns,-0.106086
+lingcod_cxe,max_delays_ns,11.111
+lingcod_cxe,period_ns,10
 lingcod_cxe,power_mw,332.232
+lingcod_cxe,setup_slack_ns,-0.277018
 lingcod_cxe,synth_cells,123967
+lingcod_cxe,timed_endpoints,232793
 lingcod_cxe,wire_length_um,2.43417e+06

@@ -25,9 +25,43 @@ puts $eco_log "nets without wires to route: $to_route; every net keeps its guide
 utl::info FLW 964 "ECO: $to_route nets without wires to route; every net keeps its guides"
 
 # ROUTING
+# A kept net's wire can stop the router on a pin whose access points all lie
+# outside the router's window (DRT-1231), on nets that the ECO did not touch.
+# Such a net loses its wires, keeps its guides and is routed again like the
+# changed nets; the router then starts again, at most ECO_ROUTE_ATTEMPTS
+# times in all. Each released net goes to the report.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64 \
-  -drc_report_iter_step 1
+set attempts [expr { [info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 6 }]
+for { set attempt 1 } { 1 } { incr attempt } {
+  # The error's own text is only its code; the pin is in the logged message.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 64 \
+      -drc_report_iter_step 1
+  } message]
+  set logged [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $logged]
+  if { $attempt >= $attempts || $message ne "DRT-1231" || [llength $found] == 0 } {
+    utl::error FLW 968 "ECO detailed route, attempt $attempt, stopped: $message"
+  }
+  # The logged name keeps the database's escapes.
+  set pin_name [lindex $found end]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+  if { $inst eq "NULL" } {
+    utl::error FLW 969 "ECO detailed route: no instance for pin $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
+  if { $net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0 } {
+    utl::error FLW 970 "ECO detailed route: pin $pin_name has no routed net with guides to release"
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts $eco_log "attempt $attempt: DRT-1231 on $pin_name; net [$net getName] released"
+  utl::warn FLW 971 "ECO detailed route, attempt $attempt: DRT-1231 on $pin_name; net [$net getName] loses its wires and is routed again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
