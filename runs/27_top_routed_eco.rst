@@ -37,6 +37,8 @@ The flop, its master and its site are unchanged by the ECO, its scan-enable net 
 
 A second run kept every net's guides (commit 371c6ed, ``make -o build/cxe_slice/abstract.done top-eco TOP_ECO=1 NUM_CORES=10``, from the ECO's database of the edit stage, whose repairs gave the same figures again). The router took every net again (841,809 vertical track-assignment wires), counted 7,820 violations at 10% of its first pass (5.7 minutes), 11,283 at 20%, 12,525 at 30%, 18,455 at 40% and 19,523 at 50% (20.7 minutes, 25 GB), and stopped with DRT-1231 on the same pin. So the guides were not the cause: by the router's source, its first pass on a routed database takes each net that has wires from those wires, guides or none, and this pin is reached so on both runs.
 
+A third run (commit 58e3c80, ``make -o build/cxe_slice/abstract.done top-eco TOP_ECO=1 NUM_CORES=12``, same database) catches the error, takes the pin from the logged message, and releases its net (``net55479``, 19 pins): the net loses its wires, keeps its guides, and the router starts again in the same session. Its first attempt repeated the second run to the picosecond and to the violation (19,523 at 50%, then DRT-1231 on the same pin, 28 minutes with pin access). The second attempt passed that point: its first pass counted 27,339 violations at 10%, 39,037 at 50% and 55,368 at its end (38.4 minutes, 28.9 GB at most), against 75,410 in the first pass of the top's own detailed route, and its second pass was at 38,939 after 50% (19.1 minutes) when the run was stopped at the end of the session, unfinished; nothing of it was kept, and ``eco.done`` is not set. Why the second attempt started from three times the violations of the first is not known.
+
 The same commit splits the ECO into two stages, so that routing can be tried again from the repaired database: ``eco_edit`` (extraction, repairs, legalisation, incremental global route; writes ``5_4_eco.odb``) and ``eco`` (``flow/scripts/top_eco_route.tcl``: guides, detailed route, fill, figures; writes ``5_route.odb``). Until the ECO's route completes on the top, the Makefile's default is ``TOP_ECO=0``, which keeps the router's result as ``5_route.odb``.
 
 The routed top without the ECO
@@ -161,3 +163,8 @@ Hold of the scan link through the lockup latch, a probe of our own on the flat r
      - +906.7 ps
 
 The latch (``DLLx3`` after the flow's sizing) sits on the link from ``pll_reset_delay[1]``, the last reference-domain flop of its chain, into the south-east branch's near row tap. In shift the latch opens at the falling edge of the test clock, so the engine flop, which captures about 875 ps after the rising edge at SS, sees the new value half a period later; without the latch the same link had read -2,725.6 ps on a trial clock tree (``runs/25_new_layout_fixes.rst``).
+
+Not run
+-------
+
+DRC and LVS of the top; a whole sign-off run of the top, which goals needs; the routed ECO's detailed route to its end, and so the ECO's fill, final report and sign-off; flat timing and sign-off on a repaired top. The scan shift check ran on the routed netlists only with the engine tree delayed by a fixed 1 ns, not with the extracted delays.

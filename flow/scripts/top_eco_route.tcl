@@ -10,11 +10,9 @@ set eco_log [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
 source [file join [file dirname [info script]] top_eco_figures.tcl]
 
 # GUIDES
-# Every net keeps its route guides, so the router takes every net again,
-# starting from the wires that are kept. A net left with wires but no guides
-# is taken from its wires alone, and on the top that stopped the router on a
-# pin with no access point inside its window (DRT-1231;
-# runs/27_top_routed_eco.rst).
+# Every net keeps its route guides. The router's first pass takes each net
+# that has wires from those wires and the nets without wires from their
+# guides.
 set to_route 0
 foreach net [$block getNets] {
   if { [llength [$net getGuides]] > 0 && [$net getWire] == "NULL" } {
