@@ -44,7 +44,7 @@ The same commit splits the ECO into two stages, so that routing can be tried aga
 The routed top without the ECO
 ------------------------------
 
-``make -o build/cxe_slice/abstract.done top-final NUM_CORES=14`` with ``TOP_ECO=0``: fill, final report and GDS in 16 minutes. The picture is the final GDS, M4 to M6 (``make runs/lingcod_cxe_final.png``).
+``make -o build/cxe_slice/abstract.done top-final NUM_CORES=14`` with ``TOP_ECO=0``: fill, final report and GDS in about 17 minutes. The picture is the final GDS, M4 to M6 (``make runs/lingcod_cxe_final.png``).
 
 .. image:: lingcod_cxe_final.png
 
