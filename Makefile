@@ -197,6 +197,10 @@ $(TOP)/route.done: $(TOP)/route.key
 TOP_ECO ?= 0
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=10 ECO_HOLD_PASSES=50
 
+# The scan-enable net of u_host_out.u_output.skid_data[293] stopped the
+# ECO's router with DRT-1231 on the ECO of commit b50a9a1.
+TOP_ECO_RELEASE = net55479
+
 $(TOP)/eco_edit.key: FORCE | $(TOP)/route.done
 	$(call stage_key,$(TOP)/route.key,flow/scripts/top_eco_rc.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_figures.tcl,$(TOP_ECO_SETTINGS))
 
@@ -207,10 +211,10 @@ $(TOP)/eco_edit.done: $(TOP)/eco_edit.key
 
 ifeq ($(TOP_ECO),1)
 $(TOP)/eco.key: FORCE | $(TOP)/eco_edit.done
-	$(call stage_key,$(TOP)/eco_edit.key,flow/scripts/top_eco_route.tcl,eco 1)
+	$(call stage_key,$(TOP)/eco_edit.key,flow/scripts/top_eco_route.tcl,eco 1 release $(TOP_ECO_RELEASE))
 
 $(TOP)/eco.done: $(TOP)/eco.key
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(TOP_ORFS) 'ECO_RELEASE_NETS=$(TOP_ECO_RELEASE)' run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	touch $@
 else
 $(TOP)/eco.key: FORCE | $(TOP)/route.done

@@ -22,6 +22,21 @@ foreach net [$block getNets] {
 puts $eco_log "nets without wires to route: $to_route; every net keeps its guides"
 utl::info FLW 964 "ECO: $to_route nets without wires to route; every net keeps its guides"
 
+# KNOWN RELEASES
+# Kept nets that earlier runs of this stage found stopping the router
+# (ECO_RELEASE_NETS) lose their wires before the first attempt, so that the
+# router need not fail on them first.
+if { [info exists ::env(ECO_RELEASE_NETS)] } {
+  foreach name $::env(ECO_RELEASE_NETS) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0 } {
+      utl::error FLW 972 "ECO: net $name has no wires and guides to release"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts $eco_log "released before routing: $name"
+  }
+}
+
 # ROUTING
 # A kept net's wire can stop the router on a pin whose access points all lie
 # outside the router's window (DRT-1231), on nets that the ECO did not touch.
