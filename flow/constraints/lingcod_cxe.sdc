@@ -155,15 +155,18 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # NEIGHBOUR CLOCKS
 # The gated engine clock leaves for the DMA bridge and the transport engine. As data
-# on the port it must arrive within the 600 ps insertion target of the tree.
+# on the port it must arrive within the 600 ps insertion target of the tree, so the
+# maximum counts from the ideal edge. The neighbours clock their side of the port
+# budgets from it, so it must not arrive before the port registers' mean clock
+# arrival, which the minimum counts from.
 # Each edge of the output is checked against the same edge of the clock, so the
 # falling edge is not held to the next rising edge half a period early.
 set clock_outputs [get_ports {eng_clk_west eng_clk_notch}]
 set clock_output_delay [expr {$port_period - 600}]
 set_output_delay -clock $port_clock -max $clock_output_delay -rise $clock_outputs
-set_output_delay -clock $port_clock -min 0 -rise $clock_outputs
+set_output_delay {*}$outside -min 0 -rise $clock_outputs
 set_output_delay -clock $port_clock -clock_fall -max $clock_output_delay -fall -add_delay $clock_outputs
-set_output_delay -clock $port_clock -clock_fall -min 0 -fall -add_delay $clock_outputs
+set_output_delay {*}$outside -clock_fall -min 0 -fall -add_delay $clock_outputs
 
 # ASYNCHRONOUS INPUTS
 # Resets are bounded to one period of the engine clock of the mode and have no hold
