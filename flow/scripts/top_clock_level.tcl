@@ -92,6 +92,106 @@ proc level_outputs { inst } {
   return $outputs
 }
 
+# The mean place of a list of pins' cells, in database units.
+proc level_centroid { pins } {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]]
+}
+
+# LONG LEAVES
+# The tree builder leaves some leaf buffers at their branch point, up to 67 um
+# from the registers they drive (the gated entry clocks of host-out's far
+# sinks on the tree of commit e9fee14, whose registers lie among the other
+# entries'), and on the routed top those clock pins had up to 168 ps of slew
+# at TT against 60 ps. A leaf buffer whose registers lie farther than 30 um
+# from it moves to their centroid; where they still lie farther than that
+# from the centroid, they are halved along their longer side, and each half
+# gets a copy of the buffer at its own centroid, fed from the same net, twice
+# at most.
+set ::level_leaf_reach [ord::microns_to_dbu 30.0]
+
+proc level_reach { pins x y } {
+  set reach 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set reach [expr { max($reach, abs($pin_x - $x) + abs($pin_y - $y)) }]
+  }
+  return $reach
+}
+
+# Groups of registers, each within reach of its centroid or halved depth times.
+proc level_leaf_groups { pins depth } {
+  lassign [level_centroid $pins] x y
+  if { $depth == 0 || [llength $pins] < 2 || [level_reach $pins $x $y] <= $::level_leaf_reach } {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins { lindex [[$pin getInst] getLocation] 0 }]
+  set ys [lmap pin $pins { lindex [[$pin getInst] getLocation] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index 0 [lmap pin $pins { list [lindex [[$pin getInst] getLocation] $axis] $pin }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lmap item [lrange $sorted 0 [expr { $half - 1 }]] { lindex $item 1 }]
+  set high [lmap item [lrange $sorted $half end] { lindex $item 1 }]
+  return [concat [level_leaf_groups $low [expr { $depth - 1 }]] [level_leaf_groups $high [expr { $depth - 1 }]]]
+}
+
+proc level_long_leaves {} {
+  set moved 0
+  set copies 0
+  foreach net [$::trunk_block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set registers {}
+    foreach pin [$net getITerms] {
+      if { $pin eq $driver } {
+        continue
+      }
+      if { ![regexp {^(SDF|DFF|ASYNC_DFF)} [[[$pin getInst] getMaster] getName]] } {
+        set registers {}
+        break
+      }
+      lappend registers $pin
+    }
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { [level_reach $registers $x $y] <= $::level_leaf_reach } {
+      continue
+    }
+    set groups [level_leaf_groups $registers 2]
+    lassign [level_centroid [lindex $groups 0]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    set feed [[$inst findITerm A] getNet]
+    foreach group [lrange $groups 1 end] {
+      lassign [level_centroid $group] x y
+      set copy [trunk_buffer [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] [$inst getMaster]]
+      [$copy findITerm A] connect $feed
+      set copy_net [trunk_net $copy]
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      incr copies
+    }
+  }
+  return [list $moved $copies]
+}
+
 proc level_pad_registers { driver count } {
   set net [[lindex [level_outputs $driver] 0] getNet]
   set registers {}
@@ -100,7 +200,7 @@ proc level_pad_registers { driver count } {
       lappend registers $pin
     }
   }
-  lassign [[lindex $registers 0] getAvgXY] found x y
+  lassign [level_centroid $registers] x y
   set feed $net
   for { set stage 0 } { $stage < $count } { incr stage } {
     set buffer [trunk_buffer [expr { $x / 1000.0 - 1.0 - 0.6 * $stage }] [expr { $y / 1000.0 }] $::pad_master]
@@ -168,6 +268,8 @@ set ::level_pad_limit 24
 set pad_master_before $::pad_master
 set ::pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+lassign [level_long_leaves] moved copies
+puts "Leaf buffers moved to their registers: $moved, with $copies copies"
 trunk_legalize
 set registers [level_registers]
 set arrivals [level_report "Top registers before levelling" $registers]
