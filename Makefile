@@ -186,7 +186,8 @@ $(TOP)/route.done: $(TOP)/route.key
 
 # ROUTED ECO
 # Slew, capacitance, hold and then setup are repaired on the routed top's own
-# extracted parasitics, and only the nets whose pins changed are routed again.
+# extracted parasitics. Only the nets whose pins changed get new guides, and
+# the detailed router then routes every net from its guides.
 # Stage eco_edit extracts the routed database before the final report
 # (5_3_fillcell.odb; flow/scripts/top_eco_rc.tcl), repairs it and writes
 # 5_4_eco.odb (flow/scripts/top_eco.tcl); stage eco routes that into
@@ -197,9 +198,9 @@ $(TOP)/route.done: $(TOP)/route.key
 TOP_ECO ?= 0
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=10 ECO_HOLD_PASSES=50
 
-# The scan-enable net of u_host_out.u_output.skid_data[293] stopped the
-# ECO's router with DRT-1231 on the ECO of commit b50a9a1.
-TOP_ECO_RELEASE = net55479
+# Every net is routed again from its guides (flow/scripts/top_eco_route.tcl,
+# RELEASES).
+TOP_ECO_RELEASE = all
 
 $(TOP)/eco_edit.key: FORCE | $(TOP)/route.done
 	$(call stage_key,$(TOP)/route.key,flow/scripts/top_eco_rc.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_figures.tcl,$(TOP_ECO_SETTINGS))

@@ -22,11 +22,27 @@ foreach net [$block getNets] {
 puts $eco_log "nets without wires to route: $to_route; every net keeps its guides"
 utl::info FLW 964 "ECO: $to_route nets without wires to route; every net keeps its guides"
 
-# KNOWN RELEASES
+# RELEASES
 # Kept nets that earlier runs of this stage found stopping the router
 # (ECO_RELEASE_NETS) lose their wires before the first attempt, so that the
-# router need not fail on them first.
-if { [info exists ::env(ECO_RELEASE_NETS)] } {
+# router need not fail on them first. With ECO_RELEASE_NETS=all every net
+# loses its wires and is routed from its guides, as in the route stage: the
+# router's first pass reworks every net in each of its windows anyway, and on
+# the top of commit b50a9a1 it stopped with DRT-1231 on a kept net twice,
+# half-way through the first pass and in the third.
+if { [info exists ::env(ECO_RELEASE_NETS)] && $::env(ECO_RELEASE_NETS) eq "all" } {
+  set released 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+      if { [llength [$net getGuides]] == 0 } {
+        utl::error FLW 973 "ECO: net [$net getName] has wires but no guides"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  puts $eco_log "released before routing: all $released nets with wires"
+} elseif { [info exists ::env(ECO_RELEASE_NETS)] } {
   foreach name $::env(ECO_RELEASE_NETS) {
     set net [$block findNet $name]
     if { $net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0 } {
