@@ -97,9 +97,14 @@ set ::env(CAP_MARGIN) 20
 # (runs/25_new_layout_fixes.rst). It is left out below; what the estimate
 # here misses is repaired on the routed top's extracted parasitics in the
 # routed ECO (top_eco.tcl), which checks every net.
+# Wires are cut at 100 um. The worst setup path of the routed top of commit
+# b50a9a1 ran through two single-driver nets spanning 166 and 188 um along
+# the spine's south edge. Extracted, they loaded their drivers with 69 and
+# 52 fF, where the estimate's 0.173 fF/um over the span gives about 30 fF,
+# and their stages took 411 and 256 ps.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design_helper
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 100
 set_case_analysis 0 $test_ports
 
 detailed_placement
