@@ -416,3 +416,23 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (2,793,122 um)
      - 0 (2,434,172 um); sign-off's routing check passes
      - 25,476 um2 (sign-off's cell area)
+   * - top: routed ECO's routing with kept wires to its end (runs/28_top_eco_routed_and_rebuild.rst)
+     - 042d4dc
+     - top
+     - ECO's detailed route completed with 2,507 violations, not used
+     - -929.2 after the ECO's routing (extracted, SS and FF)
+     - not read
+     - -38.2 after the ECO's routing
+     - 0 (2,793,122 um)
+     - 2,507 after 64 passes
+     - not read
+   * - top: next layout, engine clock outputs at the mean, long leaves, wire cap before global route (runs/28_top_eco_routed_and_rebuild.rst)
+     - 8bb508d
+     - top
+     - global-route stage
+     - -223.1 at the tree stage; -184.8 at global route (stage's figure), -185.1 on parasitics from the stored guides
+     - -8,455 on parasitics from the stored guides
+     - -47.5 after 8,313 buffers (tree stage)
+     - 0 (2,811,039 um)
+     - not run
+     - not read
