@@ -124,6 +124,10 @@ proc repair_design_helper { } {
 # 9,201 endpoints (-79.3 ps, mostly input port registers) and fixed about one
 # a second, which would have taken hours, so this stage repairs setup only and
 # the hold left over is read from the reports.
+# The setup repair keeps every buffer. On the layout of commit 8bb508d it
+# removed 203, and after it 127 nets had a load more than 100 um from their
+# driver in spite of the wire cut above, among them the 246 um net of the
+# worst path (a slice's hash_seed input, 350 ps on one stage).
 proc repair_timing_helper { args } {
-  orfs_repair_timing_helper -max_iterations $::env(TOP_REPAIR_ITERATIONS) -setup {*}$args
+  orfs_repair_timing_helper -max_iterations $::env(TOP_REPAIR_ITERATIONS) -setup -skip_buffer_removal {*}$args
 }
