@@ -122,6 +122,29 @@ The layout of commit 8bb508d, built in a build folder of its own from synthesis 
 
 The stage's own setup figure for commit 007617b (-74.6 ps) did not hold: read again from the stored guides it is -417.2 ps, near what sign-off found on the routed wires (-277.0 ps, TNS -55,860 ps). On the same reading the next layout has a seventh of that TNS. Its worst path is now the configuration broadcast to the far slices: ``east_hash_seed[5]`` to ``g_slice[7].u_slice/hash_seed[5]``, -185.1 ps, through two repeaters of the wire cap whose stages take 232 and 350 ps. The south-west near row tap's ``down_data[17]``, the routed top's worst, reads -10.5 ps.
 
+The wire cut did not hold everywhere: at the end of the stage 127 nets had a load more than 100 um from their driver (2,470 at commit 007617b, pin to pin; probe of our own), among them the worst path's 246 um net from ``wire52408`` to ``wire51774``, and the stage's setup repair had removed 203 buffers. Commit eb27f1a runs that repair with ``-skip_buffer_removal``, and the stage was run again (``make -o build/cxe_slice/abstract.done top-global-route NUM_CORES=10``, 51 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - commit 8bb508d
+     - commit eb27f1a
+   * - buffers removed / inserted by the setup repair
+     - 203 / 141
+     - 0 / 147
+   * - nets with a load more than 100 um / 150 um from their driver
+     - 127 / 48
+     - 14 / 0
+   * - setup after the stage's repair (its own figure)
+     - -184.8 ps, 355 endpoints
+     - -125.8 ps, 314 endpoints
+   * - setup, SS, parasitics from the stored guides (probe)
+     - -185.1 ps, TNS -8,455.2 ps
+     - -128.9 ps, TNS -8,590.2 ps
+
+The worst path is still the broadcast to slice 7 (``hash_seed[5]`` and ``flush_valid``, -128.9 and -122.4 ps). The next layout's database at the end of the global-route stage is that of commit eb27f1a.
+
 The constraints of the next layout were read by ``signoff run --early`` on its netlist with the placed slice's views (run ci_top_early_s11, as CI runs it): sdc 30 of 30, constrained 16 of 16 and exceptions 3 of 3 pass. The early run has ideal clocks, so it cannot judge the engine clock outputs' delays against the mean arrival; only a whole run on the routed layout does.
 
 Not run

@@ -436,3 +436,13 @@ Every run that decided something, newest last. WNS and TNS are setup at SS (func
      - 0 (2,811,039 um)
      - not run
      - not read
+   * - top: next layout, setup repair at global route keeps its buffers (runs/28_top_eco_routed_and_rebuild.rst)
+     - eb27f1a
+     - top
+     - global-route stage
+     - -125.8 at global route (stage's figure), -128.9 on parasitics from the stored guides
+     - -8,590 on parasitics from the stored guides
+     - -47.5 after 8,313 buffers (tree stage)
+     - 0 (2,811,039 um)
+     - not run
+     - not read
